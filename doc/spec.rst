@@ -79,10 +79,11 @@ Products
   operand is a zero whose sign is the exclusive OR of the operand signs.
 
 FP32 addition
-  Round to nearest, ties to even. Every non-zero operand that reaches the
-  adder is a sum of products, so it is a normal number with magnitude of at
-  least ``2^-28`` and below ``2^36``, and the adder never sees or produces a
-  subnormal, an infinity or a NaN. An exact zero sum of operands of opposite
+  Round to nearest, ties to even. Every operand that reaches the adder is a
+  sum of products. Products are multiples of ``2^-48``, so a non-zero sum has
+  a magnitude of at least ``2^-48``, and five products stay below
+  ``5 * 131008^2``, which is below ``2^37``. The adder therefore never sees or
+  produces a subnormal, an infinity or a NaN. An exact zero sum of operands of opposite
   sign is +0, and the sum of two zeros of one sign is that zero.
 
 Stored values

@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and later by a second reading of the plan. Each
+finding below was worked as a concrete case, and the plan was changed where
+the case held. The last column names the test or run that covers the case;
+its status is kept in the README's results table and in the pending lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Row 0 re-read in strip 14 and row 31 in strip 0 reach the neighbour
+       8 to 10 cycles after the strip that needs them starts, so a step takes
+       684 to 688 cycles (5.95 updates per cycle against 6.0).
+     - high
+     - Row 0 is re-read in strip 13 and row 31 in the first four column
+       pairs of strip 15. The specification shows the arrival cycles: a
+       5-cycle wait before strip 0, none before strip 15, a 20-cycle drain,
+       665 cycles a step (6.16).
+     - cluster bench run ``workload`` with neighbour models at the link
+       latency (``FIGURE updates_per_cycle``)
+   * - R2
+     - Counting 23 cycles from the east word puts word 83's write-back at
+       28 cycles from its read, and the tile figure hides the same 5 cycles.
+     - high
+     - Both budgets count from each word's own arrival or read. The east
+       operand is multiplied and added last. Tile latency 15, bank loop 22.
+     - tile bench ``FIGURE tile_latency_cycles`` measured per word; the
+       write-back assertion in ``katla_bank``
+   * - R3
+     - The platform's SRAM model ORs each write into the old word and starts
+       unknown, so step 2 reads a corrupted value and March C- fails on a
+       good array.
+     - medium
+     - The project's own model of ``fakeram_256x64`` replaces the word; the
+       fault run uses it with one stuck bit.
+     - every bench run; cluster bench runs ``mbist`` and ``mbist_fault``;
+       BIST simulation on the final netlist (not run yet)
+   * - R4
+     - A start toggle lets ``trst_n`` alone or ``rst_n`` alone start March
+       C- mid-sweep, and ``rst_n`` clears the results while the
+       synchronized done still reads 1.
+     - high
+     - Start is a level held while MBIST_START is in the instruction
+       register; BIST starts only on a rising edge with no run active, the
+       edge history is loaded for 4 cycles after ``rst_n``; status is copied
+       on the rise of done and cleared only by ``trst_n`` or the next start.
+     - cluster bench run ``bist_reset`` (each reset alone in every cycle of
+       the start and done transfers)
+   * - R5
+     - One cluster's reset loses a row and both neighbours wait forever; a
+       reset between the two beats of a value shifts every later value by
+       half.
+     - medium
+     - A first bit per lane marks beat 0 of a row and a receiver drops a
+       partial row on it. ABORT clears waits and receivers; every cluster of
+       the column is then restarted.
+     - cluster bench run ``halo`` (neighbour reset at each beat, abort and
+       restart); tile bench run ``halo_restart``
+   * - R6
+     - With ``rst_n`` asserted between two edges and ``fab_rx_valid`` high,
+       ready and the parser's reset act at one edge, so a word is taken by a
+       port whose logic is in reset.
+     - medium
+     - Ready is cleared from reset stage 1, and the logic behind it leaves
+       reset at least one stage later.
+     - cluster bench run ``reset_packet``
+   * - R7
+     - All 16 macros in one band load one row of bumps at 3.2 W/mm2, about
+       5% drop against 1.8%.
+     - high
+     - Two bands of eight macros, north and south; wide M7 to M9 straps
+       under every bump with spread sources; IR drop on the floorplan before
+       placement is judged; budget split 2.1% cluster and 0.3% tile.
+     - IR drop on the cluster floorplan (runs record
+       ``cluster-ir-floorplan``); ``signoff run --only ir`` at both levels
+       (not run yet)
+   * - R8
+     - The tile's ``scan_out`` leaves a latch that opens on the falling
+       edge, about 5.1 ns into a 10 ns shift period, against a 50% budget.
+     - medium
+     - The tile budgets ``scan_out`` at 40% and ``scan_in`` at 60% of the
+       shift period.
+     - tile shift-mode constraints; flat timing of the chain hops (not run
+       yet)
+   * - R9
+     - With one south band the upper tiles' north edges lie within 2 um of
+       the cluster edge, with no room for 136 halo_n registers.
+     - medium
+     - The north band holds the halo_n edge registers.
+     - floorplan check of pin sides and register placement at the cluster
+   * - S1
+     - A read-back sent after a RUN waits for the run to end with
+       ``fab_rx_ready`` low. If a neighbour is reset the run waits forever
+       and the ABORT behind the read-back is never accepted.
+     - high
+     - During a run ``katla_cfg`` keeps accepting packets: ABORT and STATUS
+       act at once, every other packet is answered BUSY. The host reads back
+       after the done answer.
+     - cluster bench run ``busy`` (ABORT while a sweep waits for a row that
+       never comes)
+   * - S2
+     - Ready is held low only by reset stage 1. When stage 1 releases one
+       edge before stage 2, a beat is counted as sent by the router while
+       ``katla_cfg`` still samples reset, and the packet loses its header.
+     - medium
+     - ``fab_rx_ready`` is held low while stage 1 or stage 2 is active, so it
+       rises only after ``katla_cfg`` has left reset.
+     - cluster bench run ``reset_packet`` (assertion in every cycle of a
+       packet at the minimum length, and a beat in the first cycle that
+       ready is high)

@@ -1,0 +1,2 @@
+include = "signoff/tile.limits.toml"
+design = "designs/tile.json"

@@ -37,12 +37,16 @@
     "seconds": 20,
     "plusargs": [
       "+test=random",
+      "+test=random +seed=2",
       "+test=fixed",
       "+test=special",
       "+test=reset_mid",
+      "+test=reset_mid +seed=4",
       "+test=reset_long",
       "+test=halo_restart",
-      "+test=abort"
+      "+test=halo_cut",
+      "+test=abort",
+      "+test=abort +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -196,9 +196,9 @@ west   ``in_data``             in   64     grid, re-read or configuration word
 west   ``ctl_start``           in   1      slot 0 of a column pair
 west   ``ctl_pair``            in   3      column pair, with ``ctl_start``
 west   ``ctl_halo_s``          in   1      slot 0 takes row -1 from the south
-                                           receiver (``in_valid`` low)
+                                           receiver
 west   ``ctl_halo_n``          in   1      slot 3 takes row 32 from the north
-                                           receiver (``in_valid`` low)
+                                           receiver
 west   ``ctl_tx_s``            in   1      ``in_data`` is a row-0 word for the
                                            south transmitter
 west   ``ctl_tx_n``            in   1      ``in_data`` is a row-31 word for the
@@ -228,9 +228,13 @@ south  ``halo_s_*``                        as ``halo_n_*``
 
 The control word is sampled at the same edge as ``in_data`` and refers to the
 word sampled with it. During a column pair the slots follow each other in
-consecutive cycles from ``ctl_start``; ``in_valid`` is high in slots 0 to 3
-unless the slot takes a halo row. A word with ``ctl_tx_s`` or ``ctl_tx_n``
-comes in a slot 3 or 4 and does not enter the windows. Result words leave
+consecutive cycles from ``ctl_start``. ``in_valid`` is high whenever
+``in_data`` holds a word: in slots 0 to 3 unless the slot takes a halo row,
+and with every re-read and configuration word. A word with ``ctl_tx_s`` or
+``ctl_tx_n`` comes in slot 3 or 4 and never enters the windows. In slot 3 of
+the first four pairs of strip 15 the windows take row 32 from the north
+receiver (``ctl_halo_n``) while ``in_data`` carries a row-31 word for the
+north transmitter (``ctl_tx_n`` and ``in_valid``). Result words leave
 exactly 15 cycles after the word of the same row, at ``T+16`` and ``T+17``
 for the pair whose slot 0 was sampled at ``T``.
 

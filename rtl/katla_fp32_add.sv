@@ -9,8 +9,8 @@ module katla_fp32_add (
   logic        exponent_swap;
   logic        magnitude_swap;
   logic        reorder;
-  logic [31:0] greater;
-  logic [31:0] lesser;
+  logic [30:0] greater;
+  logic [30:0] lesser;
   logic        greater_zero;
   logic        lesser_zero;
   logic [7:0]  distance;
@@ -46,8 +46,8 @@ module katla_fp32_add (
   assign exponent_difference = {1'b0, augend[30:23]} - {1'b0, addend[30:23]};
   assign exponent_swap = exponent_difference[8];
   assign distance = exponent_swap ? addend[30:23] - augend[30:23] : exponent_difference[7:0];
-  assign greater = exponent_swap ? addend : augend;
-  assign lesser = exponent_swap ? augend : addend;
+  assign greater = exponent_swap ? addend[30:0] : augend[30:0];
+  assign lesser = exponent_swap ? augend[30:0] : addend[30:0];
   assign greater_zero = greater[30:23] == 8'd0;
   assign lesser_zero = lesser[30:23] == 8'd0;
 

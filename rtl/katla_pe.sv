@@ -45,7 +45,8 @@ module katla_pe #(
 
   // operand window, one gated clock per entry
   for (genvar e = 0; e < WINDOW_DEPTH; e++) begin : g_entry
-    logic entry_clock;
+    logic        entry_clock;
+    logic [31:0] entry;
 
     katla_clock_gate u_gate (
       .clk         (clk),
@@ -53,8 +54,6 @@ module katla_pe #(
       .test_enable (scan_en),
       .gated_clock (entry_clock)
     );
-
-    logic [31:0] entry;
 
     if (e % 4 == 2) begin : g_shared
       always_ff @(posedge entry_clock) begin

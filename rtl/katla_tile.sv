@@ -90,7 +90,7 @@ module katla_tile #(
 
   assign reset_n = test_mode ? rst_n : reset_stage_n;
 
-  // scan chains are stitched after synthesis
+  // tied low until the chains are stitched
   assign scan_out = 12'd0;
 
   katla_tile_ctl #(

@@ -141,8 +141,23 @@ lane, so a window needs write enables but no write multiplexer.
 The last read of a group is the west read of the following pair (8 cycles
 after the group's first write for column 0), and the group is written again
 by the pair ``WINDOW_DEPTH / 4`` later. Two groups (8 entries) are therefore
-the schedule's minimum. At the chosen depth of 12 every entry is written once
-every three column pairs and read before it is written again.
+the schedule's minimum. At that depth every entry is written once every two
+column pairs and read before it is written again.
+
+``WINDOW_DEPTH`` was set at trial synthesis in the project flow (runs record
+``tile-window-depth``) to come nearest the planned 26,000 tile cells:
+
+=====  ======  =========
+depth  cells   area um2
+=====  ======  =========
+8      26,166  3,516
+12     27,172  3,729
+16     27,372  3,864
+=====  ======  =========
+
+The tile uses depth 8, the schedule's minimum, which is also nearest the
+planned size. Deeper windows would add entries that the lockstep schedule
+never needs, because the stream cannot run ahead of the multipliers.
 
 Cycle table
 ~~~~~~~~~~~

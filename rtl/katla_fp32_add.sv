@@ -9,15 +9,21 @@ module katla_fp32_add (
   logic        exponent_swap;
   logic        magnitude_swap;
   logic        reorder;
-  logic [30:0] greater;
-  logic [30:0] lesser;
-  logic        greater_zero;
-  logic        lesser_zero;
-  logic [7:0]  distance;
-  logic        far;
-  logic [49:0] shifted;
+  logic        augend_zero;
+  logic        addend_zero;
+  logic [7:0]  augend_distance;
+  logic [7:0]  addend_distance;
+  logic [23:0] augend_significand;
+  logic [23:0] addend_significand;
+  logic [25:0] augend_shifted;
+  logic [25:0] addend_shifted;
+  logic [23:0] augend_lost;
+  logic [23:0] addend_lost;
+  logic        augend_far;
+  logic        addend_far;
   logic [25:0] aligned;
   logic        sticky;
+  logic [7:0]  exponent_greater;
   logic        subtract;
   logic [27:0] operand_greater;
   logic [27:0] operand_lesser;
@@ -42,20 +48,42 @@ module katla_fp32_add (
   logic [23:0] rounded;
   logic [7:0]  exponent_result;
 
-  // order by exponent for the alignment shift
+  // both operands are aligned at once and the one with the smaller exponent
+  // is kept, so that the exponent compare does not delay the shifters
   assign exponent_difference = {1'b0, augend[30:23]} - {1'b0, addend[30:23]};
   assign exponent_swap = exponent_difference[8];
-  assign distance = exponent_swap ? addend[30:23] - augend[30:23] : exponent_difference[7:0];
-  assign greater = exponent_swap ? addend[30:0] : augend[30:0];
-  assign lesser = exponent_swap ? augend[30:0] : addend[30:0];
-  assign greater_zero = greater[30:23] == 8'd0;
-  assign lesser_zero = lesser[30:23] == 8'd0;
+  assign augend_distance = addend[30:23] - augend[30:23];
+  assign addend_distance = exponent_difference[7:0];
+  assign augend_zero = augend[30:23] == 8'd0;
+  assign addend_zero = addend[30:23] == 8'd0;
 
-  // align the smaller operand with guard, round and sticky bits
-  assign far = distance > 8'd25;
-  assign shifted = {~lesser_zero, lesser[22:0], 26'd0} >> distance[4:0];
-  assign aligned = far ? 26'd0 : shifted[49:24];
-  assign sticky = far ? ~lesser_zero : (|shifted[23:0]);
+  // align with guard and round bits
+  assign augend_far = augend_distance > 8'd25;
+  assign addend_far = addend_distance > 8'd25;
+  assign augend_significand = {~augend_zero, augend[22:0]};
+  assign addend_significand = {~addend_zero, addend[22:0]};
+  assign augend_shifted = {augend_significand, 2'b00} >> augend_distance[4:0];
+  assign addend_shifted = {addend_significand, 2'b00} >> addend_distance[4:0];
+
+  // the sticky bit comes from a mask of the bits shifted out, beside the shifter
+  for (genvar i = 0; i < 24; i++) begin : g_lost
+    assign augend_lost[i] = augend_significand[i] && augend_distance[4:0] > 5'(i + 2);
+    assign addend_lost[i] = addend_significand[i] && addend_distance[4:0] > 5'(i + 2);
+  end
+
+  always_comb begin
+    if (exponent_swap) begin
+      aligned = augend_far ? 26'd0 : augend_shifted;
+      sticky = augend_far ? ~augend_zero : (|augend_lost);
+      operand_greater = {1'b0, addend_significand, 3'b000};
+      exponent_greater = addend[30:23];
+    end else begin
+      aligned = addend_far ? 26'd0 : addend_shifted;
+      sticky = addend_far ? ~addend_zero : (|addend_lost);
+      operand_greater = {1'b0, augend_significand, 3'b000};
+      exponent_greater = augend[30:23];
+    end
+  end
 
   // equal exponents leave the magnitude order to the fractions, which are
   // compared alongside the shift so that the difference is never negative
@@ -64,7 +92,6 @@ module katla_fp32_add (
 
   // add or subtract the significands
   assign subtract = augend[31] ^ addend[31];
-  assign operand_greater = {1'b0, ~greater_zero, greater[22:0], 3'b000};
   assign operand_lesser = {1'b0, aligned, sticky};
   assign minuend = reorder ? operand_lesser : operand_greater;
   assign subtrahend = reorder ? operand_greater : operand_lesser;
@@ -72,7 +99,7 @@ module katla_fp32_add (
 
   always_ff @(posedge clk) begin
     total_q <= total;
-    exponent_q <= greater[30:23];
+    exponent_q <= exponent_greater;
     sign_q <= magnitude_swap ? addend[31] : augend[31];
     zero_sign_q <= augend[31] & addend[31];
   end

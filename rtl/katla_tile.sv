@@ -1,5 +1,5 @@
 module katla_tile #(
-  parameter int WINDOW_DEPTH = 12
+  parameter int WINDOW_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

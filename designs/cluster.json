@@ -64,13 +64,14 @@
       "+test=reset_packet",
       "+test=reset_run",
       "+test=bist_reset",
-      "+test=reset_both",
+      "+test=reset_both +seed=7",
       "+test=halo",
       "+test=tap",
       "+test=mbist",
-      "+test=mbist_fault +sram_stuck_inst=g_bank[2].g_macro[1] +sram_stuck_bit=17 +sram_stuck_value=1",
+      "+test=mbist_fault +sram_stuck_inst=g_bank[5].g_macro[1] +sram_stuck_bit=37 +sram_stuck_value=1",
       "+test=fixed"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/katla_model.py",

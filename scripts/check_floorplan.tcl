@@ -159,6 +159,20 @@ if {[llength $lengths] == $chains} {
   puts "chains $chains, $shortest to $longest flops"
 }
 
+# supply pins of every cell on a supply net
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} { lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+if {[llength $unconnected]} {
+  fail "[llength $unconnected] supply pins are not on a supply net, first [lindex $unconnected 0]"
+}
+
 if {[llength $failures]} {
   puts "check_floorplan: [llength $failures] failures"
   exit 1

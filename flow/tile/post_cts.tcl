@@ -8,3 +8,6 @@ repair_timing_helper
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
+# repair and stitching add cells after the grid was connected
+global_connect

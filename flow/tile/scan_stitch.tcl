@@ -201,3 +201,6 @@ foreach inst [$block getInsts] {
   incr enables
 }
 puts "scan: $count flops in $chains chains, $enables enable pins on scan_en"
+
+# repair and stitching add cells after the grid was connected
+global_connect

@@ -40,6 +40,7 @@
       "+test=random +seed=2",
       "+test=fixed",
       "+test=special",
+      "+test=adder",
       "+test=reset_mid",
       "+test=reset_mid +seed=4",
       "+test=reset_long",
@@ -56,7 +57,7 @@
   "flow": {
     "config": "flow/tile/config.mk",
     "sdc": [
-      "constraints/tile/func.sdc"
+      "constraints/tile/flow.sdc"
     ]
   },
   "goal": {

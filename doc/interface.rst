@@ -234,7 +234,8 @@ and with every re-read and configuration word. A word with ``ctl_tx_s`` or
 ``ctl_tx_n`` comes in slot 3 or 4 and never enters the windows. In slot 3 of
 the first four pairs of strip 15 the windows take row 32 from the north
 receiver (``ctl_halo_n``) while ``in_data`` carries a row-31 word for the
-north transmitter (``ctl_tx_n`` and ``in_valid``). Result words leave
+north transmitter (``ctl_tx_n`` and ``in_valid``). After ``ctl_abort`` the next ``ctl_start`` comes at the fifth edge or
+later, as the sequencer drives it. Result words leave
 exactly 15 cycles after the word of the same row, at ``T+16`` and ``T+17``
 for the pair whose slot 0 was sampled at ``T``.
 

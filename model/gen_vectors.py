@@ -115,6 +115,313 @@ def special_config(rng):
     )
 
 
+# adder corners
+
+# only cS and cC are non-zero, so every result is the rounded sum pS + pC of one
+# addition; an odd significand gives products with low bits, a power of two
+# products whose lowest bit is at 13 or above
+ADDER_POWERS = [0x3C00, 0x3C00, 0x3800, 0x4000]
+ADDER_ODDS = [0x3D01, 0x3C01, 0x3E01, 0x3F01]
+
+# which elements take the odd coefficient as cS; over the four plans every
+# element has it on either side in half the tiles
+ADDER_PLANS = [(False, True, False, True), (False, False, False, False),
+               (True, False, True, False), (True, True, True, True)]
+ADDER_DISTANCES = range(2, 26)
+ADDER_CANCELLATIONS = range(1, 23)
+ADDER_WEIGHTS = {"nearest": 3.0, "only": 3.0, "cancel": 2.0, "near": 2.0, "tie": 1.5, "far": 1.0}
+
+
+def odd_significand(coefficient):
+    return coefficient & 0x3FF != 0
+
+
+def adder_coefficients(plan):
+    coefficients = []
+    for element, odd_south in enumerate(plan):
+        pair = (ADDER_ODDS[element], ADDER_POWERS[element])
+        south, centre = pair if odd_south else pair[::-1]
+        coefficients.append(km.Coefficients(south=south, centre=centre))
+    return coefficients
+
+
+def adder_targets(coefficients):
+    south, centre = coefficients.south, coefficients.centre
+    targets = []
+    for side, coefficient in (("first", south), ("second", centre)):
+        odd = odd_significand(coefficient)
+        bits = range(2, 14) if odd else range(13, 23)
+        targets += [("only", side, bit) for bit in bits]
+        targets += [("nearest", side, bit) for bit in bits]
+        targets += [("near", side, distance) for distance in (ADDER_DISTANCES if odd else range(14, 26))]
+        targets += [("tie", side, distance) for distance in (range(2, 15) if odd else range(14, 26))]
+        targets += [("far", side, distance) for distance in (26, 27)]
+    targets += [("cancel", lost, distance) for lost in ADDER_CANCELLATIONS for distance in (0, 1)]
+    return targets
+
+
+def with_significand(bits, significand):
+    return (bits & 0xFF800000) | (significand & 0x7FFFFF)
+
+
+def addition_corners(first, second):
+    """Corners of the adder that the FP32 sum first + second reaches.
+
+    ('only', side, i): bit i is the one bit of the smaller operand below its
+    guard and round bits, and the rounded sum depends on it; ('nearest', side,
+    i) is the same at the shortest distance that drops bit i. ('near', side, d):
+    at exponent distance d the sum is a tie, or the bits below guard and round
+    decide its rounding. ('tie', side, d): a tie that rounds towards zero, so
+    that any extra sticky bit would change it. ('far', side, d): the smaller
+    operand lies wholly below the larger one's round bit. ('cancel', k, d):
+    operands of opposite sign whose sum lies k binades below the larger one.
+    Side names the smaller operand, first or second as written in the sum.
+    """
+    corners = []
+    first_exponent = (first >> 23) & 0xFF
+    second_exponent = (second >> 23) & 0xFF
+    if first_exponent == 0 or second_exponent == 0:
+        return corners
+    distance = abs(first_exponent - second_exponent)
+    total, rounding = km.add_detail(first, second)
+    if distance > 0:
+        side = "first" if first_exponent < second_exponent else "second"
+        smaller = first if side == "first" else second
+        if distance > 25:
+            corners.append(("far", side, distance))
+        else:
+            significand = (smaller & 0x7FFFFF) | 0x800000
+            sticky = significand & ((1 << max(distance - 2, 0)) - 1)
+            if rounding == "tie":
+                corners.append(("near", side, distance))
+                if rounds_down(first, second, total):
+                    corners.append(("tie", side, distance))
+            if sticky:
+                cleared = with_significand(smaller, significand & ~sticky)
+                pair = (cleared, second) if side == "first" else (first, cleared)
+                if km.add(*pair) != total:
+                    corners.append(("near", side, distance))
+                    if sticky & (sticky - 1) == 0:
+                        bit = sticky.bit_length() - 1
+                        corners.append(("only", side, bit))
+                        if distance == bit + 3:
+                            corners.append(("nearest", side, bit))
+    if (first ^ second) >> 31 and distance <= 1 and total & 0x7FFFFFFF:
+        lost = max(first_exponent, second_exponent) - ((total >> 23) & 0xFF)
+        if lost > 0:
+            corners.append(("cancel", lost, distance))
+    return corners
+
+
+def exact_value(bits):
+    sign, magnitude, exponent = km._single_exact(bits)
+    return (-magnitude if sign else magnitude), exponent
+
+
+def rounds_down(first, second, total):
+    """True when the rounded sum total lies nearer zero than the exact sum."""
+    terms = [exact_value(bits) for bits in (first, second, total)]
+    base = min(exponent for _, exponent in terms)
+    first_value, second_value, total_value = (value << (exponent - base) for value, exponent in terms)
+    return abs(total_value) < abs(first_value + second_value)
+
+
+def half_single(sign, power, fraction):
+    """FP32 bits of an FP16 value, or None outside the FP16 normal range."""
+    if not -14 <= power <= 16 or not 0 <= fraction < 1024:
+        return None
+    return (sign << 31) | ((power + 127) << 23) | (fraction << 13)
+
+
+def lowest_bits(significand):
+    """Positions of the lowest and the next set bit."""
+    low = (significand & -significand).bit_length() - 1
+    rest = significand & ~(1 << low)
+    return low, (rest & -rest).bit_length() - 1
+
+
+def adder_candidates(rng, south_product, centre, wanted):
+    """Centre operands aimed at some of the wanted corners."""
+    south_exponent = (south_product >> 23) & 0xFF
+    south_significand = (south_product & 0x7FFFFF) | 0x800000
+    centre_power = ((centre >> 10) & 0x1F) - 15
+    low, next_low = lowest_bits(south_significand)
+    candidates = []
+
+    def propose(sign, product_exponent, fraction):
+        for normalize in (0, 1):
+            value = half_single(sign, product_exponent - 127 - centre_power - normalize, fraction)
+            if value is not None:
+                candidates.append(value)
+
+    # corners that this south product makes possible come first
+    ready = [("tie", "first", low + 1), ("only", "first", low), ("nearest", "first", low)]
+    chosen = [target for target in ready if target in wanted]
+    others = [target for target in wanted if target not in ready]
+    for kind, first, second in chosen + rng.sample(others, min(len(others), 8)):
+        sign = rng.getrandbits(1)
+        if kind == "cancel":
+            distance = second
+            opposite = (1 - (south_product >> 31)) ^ (centre >> 15)
+            magnitude = abs(km.bits_to_float(south_product))
+            if distance == 0:
+                targets = [magnitude]
+            else:
+                # just across the nearer binade boundary
+                binade = 2.0 ** (south_exponent - 127)
+                targets = [binade * (1.0 - 2.0 ** -rng.randint(2, 12)),
+                           2.0 * binade * (1.0 + 2.0 ** -rng.randint(2, 12))]
+            for target in targets:
+                nearest = km.h(km.float_to_bits(target / km.half_to_float(centre & 0x7FFF)))
+                power = ((nearest >> 10) & 0x1F) - 15
+                for offset in (0, 1, -1, 2, -2, 3, -5, 9, -17, 33, -65, 129, -257):
+                    value = half_single(opposite, power, (nearest & 0x3FF) + offset)
+                    if value is not None:
+                        candidates.append(value)
+        elif kind in ("only", "nearest") and first == "first":
+            if low == second:
+                top = min(25, next_low + 2) if next_low >= 0 else 25
+                if kind == "nearest":
+                    top = second + 3
+                for distance in range(second + 3, top + 1):
+                    for _ in range(2 if kind == "only" else 6):
+                        propose(sign, south_exponent + distance, rng.getrandbits(10))
+        elif kind in ("only", "nearest"):
+            for shift in lone_bit_shifts(centre, second):
+                fraction = lone_bit_fraction(rng, shift)
+                product = km.product(km.h(half_single(0, 0, fraction)), centre & 0x7FFF)
+                _, above = lowest_bits((product & 0x7FFFFF) | 0x800000)
+                for distance in (above + 1, above + 2, 25, second + 3):
+                    if second + 3 <= distance <= 25:
+                        propose(sign, south_exponent - distance, fraction)
+        elif kind == "tie" and first == "first":
+            if low + 1 == second:
+                for _ in range(6):
+                    propose(sign, south_exponent + second, rng.getrandbits(10))
+        elif kind == "tie":
+            for shift in lone_bit_shifts(centre, second - 1):
+                for _ in range(3):
+                    propose(sign, south_exponent - second, lone_bit_fraction(rng, shift))
+        else:
+            step = second if first == "first" else -second
+            for _ in range(3):
+                propose(sign, south_exponent + step, rng.getrandbits(10))
+                propose(sign, south_exponent + step, lone_bit_fraction(rng, rng.randint(0, 10)))
+    for _ in range(4):
+        candidates.append(half_single(rng.getrandbits(1), rng.randint(-8, 8), rng.getrandbits(10)))
+    return candidates
+
+
+def lone_bit_shifts(coefficient, bit):
+    """Trailing zeros of an operand significand that put a product's lowest bit at bit."""
+    shifts = [bit - 2, bit - 3] if odd_significand(coefficient) else [bit - 13]
+    return [shift for shift in shifts if 0 <= shift <= 10]
+
+
+def lone_bit_fraction(rng, shift):
+    """A fraction with its lowest set bit at shift, then a clear bit and often a set one."""
+    if shift >= 10:
+        return 0
+    pattern = (rng.getrandbits(10) & ~2) | 1
+    if rng.getrandbits(1):
+        pattern = (pattern & ~7) | 5
+    return (pattern << shift) & 0x3FF
+
+
+def lone_bit_candidates(rng, candidates, south, wanted):
+    """Candidates whose next south product has its lowest bit where a sticky corner wants it."""
+    shifts = []
+    for kind, side, bit in wanted:
+        if kind in ("only", "nearest") and side == "first":
+            shifts += [(shift, bit + 3) for shift in lone_bit_shifts(south, bit)]
+        if kind == "tie" and side == "first":
+            shifts += [(shift, bit) for shift in lone_bit_shifts(south, bit - 1)]
+    extra = []
+    for shift, distance in rng.sample(shifts, min(len(shifts), 4)):
+        fraction = lone_bit_fraction(rng, shift)
+        for value in rng.sample(candidates, min(len(candidates), 6)):
+            extra.append(with_significand(value, fraction << 13))
+
+        # low enough that the next centre product can lie distance binades above
+        for _ in range(2):
+            extra.append(half_single(rng.getrandbits(1), rng.randint(-14, 15 - distance), fraction))
+    return [value for value in extra if value is not None]
+
+
+def adder_grid(rng, config, south_row):
+    """Grid whose additions reach the adder's corners, given the coefficients and row -1.
+
+    Column by column, each point takes the candidate centre operand that reaches
+    the most corners not yet reached by its element.
+    """
+    remaining = [adder_targets(coefficients) for coefficients in config.coefficients]
+    grid = [[0] * km.COLUMNS for _ in range(km.ROWS)]
+    for column in range(km.COLUMNS):
+        below = south_row[column]
+        for row in range(km.ROWS):
+            element = km.element(row, column)
+            following = km.element(row + 1, column)
+            coefficients = config.coefficients[element]
+            south_product = km.product(km.h(below), coefficients.south)
+            candidates = adder_candidates(rng, south_product, coefficients.centre, remaining[element])
+            candidates += lone_bit_candidates(rng, candidates, config.coefficients[following].south,
+                                              remaining[following])
+            wanted = set(remaining[element])
+            wanted_next = set(remaining[following])
+            best = None
+            best_score = -1.0
+            for value in dict.fromkeys(candidates):
+                corners = addition_corners(south_product, km.product(km.h(value), coefficients.centre))
+                score = sum(ADDER_WEIGHTS[corner[0]] for corner in set(corners) if corner in wanted)
+
+                # a later south product with a lone low bit can serve a sticky corner
+                next_product = km.product(km.h(value), config.coefficients[following].south)
+                low, above = lowest_bits((next_product & 0x7FFFFF) | 0x800000)
+                if above < 0 or above >= low + 2:
+                    if ("only", "first", low) in wanted_next:
+                        score += 2.5
+                    if ("nearest", "first", low) in wanted_next:
+                        score += 2.5
+                if ("tie", "first", low + 1) in wanted_next:
+                    score += 1.0
+                if score > best_score:
+                    best, best_score = value, score
+            corners = addition_corners(south_product, km.product(km.h(best), coefficients.centre))
+            remaining[element] = [target for target in remaining[element] if target not in corners]
+            grid[row][column] = best
+            below = best
+    return grid, remaining
+
+
+def random_half_single(rng):
+    return half_single(rng.getrandbits(1), rng.randint(-6, 6), rng.getrandbits(10))
+
+
+def adder_case(rng):
+    """A tile whose additions reach the adder's rounding and cancellation corners."""
+    config = km.TileConfig(
+        coefficients=adder_coefficients(ADDER_PLANS[0]),
+        west=random_single(rng),
+        east=random_single(rng),
+        north_value=random_single(rng),
+        south_value=random_single(rng),
+    )
+    south_row = [random_half_single(rng) for _ in range(km.COLUMNS)]
+    grid, remaining = adder_grid(rng, config, south_row)
+    north_row = random_row(rng)
+    return grid, config, north_row, south_row, remaining
+
+
+def adder_coverage(grid, config, north_row, south_row):
+    seen = Counter()
+    for row, column, *operands in km.tile_operands(grid, config, north_row, south_row):
+        element = km.element(row, column)
+        terms = km.update_terms(*operands, config.coefficients[element])
+        for corner in addition_corners(*terms["additions"][0]):
+            seen[(element,) + corner] += 1
+    return seen
+
+
 # coverage of the arithmetic corners
 
 def tile_coverage(grid, config, north_row, south_row):
@@ -150,11 +457,13 @@ def tile_case(rng, kind):
         config = random_config(rng, north_fixed=True, south_fixed=True)
         north_row = random_row(rng)
         south_row = random_row(rng)
-    else:
+    elif kind == "special":
         grid = special_grid(rng)
         config = special_config(rng)
         north_row = [rng.choice(SPECIAL_SINGLES) for _ in range(km.COLUMNS)]
         south_row = random_row(rng)
+    else:
+        grid, config, north_row, south_row, _ = adder_case(rng)
 
     result = km.tile_step(grid, config, north_row, south_row)
     words = km.grid_to_words(grid)
@@ -163,20 +472,57 @@ def tile_case(rng, kind):
     words += km.row_to_words(south_row)
     words += km.grid_to_words(result)
     assert len(words) == 539
+    if kind == "adder":
+        return words, adder_coverage(grid, config, north_row, south_row)
     return words, tile_coverage(grid, config, north_row, south_row)
+
+
+def tie_grid(rng):
+    """Random grid with half its values at a rounding tie of h() or one bit above it."""
+    grid = random_grid(rng)
+    for row in grid:
+        for column, value in enumerate(row):
+            if rng.getrandbits(1):
+                above = 0 if rng.getrandbits(1) else 1 << rng.randrange(12)
+                row[column] = (value & ~0x1FFF) | 0x1000 | above
+    return grid
+
+
+def adder_cluster(rng):
+    """Every tile as in the adder tile case, both edges fixed, under one of four plans."""
+    configs = []
+    grids = []
+    for t in range(km.TILES):
+        south_value = random_half_single(rng)
+        config = km.TileConfig(
+            coefficients=adder_coefficients(ADDER_PLANS[t // 2]),
+            west=random_single(rng),
+            east=random_single(rng),
+            north_fixed=True,
+            north_value=random_single(rng),
+            south_fixed=True,
+            south_value=south_value,
+        )
+        configs.append(config)
+        grids.append(adder_grid(rng, config, [south_value] * km.COLUMNS)[0])
+    return configs, grids
 
 
 def cluster_case(rng, kind):
     if kind == "workload":
         steps = 4
         configs = [random_config(rng) for _ in range(km.TILES)]
-    else:
+        grids = [random_grid(rng) for _ in range(km.TILES)]
+    elif kind == "fixed":
         steps = 2
         configs = []
         for t in range(km.TILES):
             upper = t >= km.CLUSTER_COLUMNS
             configs.append(random_config(rng, north_fixed=upper, south_fixed=not upper))
-    grids = [random_grid(rng) for _ in range(km.TILES)]
+        grids = [tie_grid(rng) for _ in range(km.TILES)]
+    else:
+        steps = 1
+        configs, grids = adder_cluster(rng)
     north_rows = [[random_row(rng) for _ in range(km.CLUSTER_COLUMNS)] for _ in range(steps)]
     south_rows = [[random_row(rng) for _ in range(km.CLUSTER_COLUMNS)] for _ in range(steps)]
 
@@ -204,19 +550,39 @@ def cluster_case(rng, kind):
     return words
 
 
+def cluster_coverage(words, kind):
+    """Adder corners of every tile of the adder case, or h() classes of the starting grids."""
+    seen = Counter()
+    for t in range(km.TILES):
+        grid = km.grid_from_words(words[1 + 256 * t:257 + 256 * t])
+        config = km.config_from_words(words[2049 + 11 * t:2060 + 11 * t])
+        if kind == "adder":
+            south_row = [config.south_value] * km.COLUMNS
+            for corner, count in adder_coverage(grid, config, south_row, south_row).items():
+                seen[(t,) + corner] += count
+        else:
+            for row in grid:
+                for value in row:
+                    seen["h " + km.h_detail(value)[1]] += 1
+    return seen
+
+
 def generate(output):
     output.mkdir(parents=True, exist_ok=True)
     written = []
     coverage = {}
-    for seed, kind in enumerate(["random", "fixed", "special"], start=1):
+    for seed, kind in enumerate(["random", "fixed", "special", "adder"], start=1):
         words, coverage[kind] = tile_case(random.Random(seed), kind)
         path = output / f"tile_{kind}.hex"
         write_words(path, words)
         written.append(path)
-    for seed, kind in enumerate(["workload", "fixed"], start=11):
+    for seed, kind in enumerate(["workload", "fixed", "adder"], start=11):
         path = output / f"cluster_{kind}.hex"
-        write_words(path, cluster_case(random.Random(seed), kind))
+        words = cluster_case(random.Random(seed), kind)
+        write_words(path, words)
         written.append(path)
+        if kind != "workload":
+            coverage["cluster " + kind] = cluster_coverage(words, kind)
     return written, coverage
 
 

@@ -422,3 +422,49 @@ def test_vector_layout(tmp_path):
     rows = expected + 2048
     assert km.row_to_words(sent[1][1][3]) == words[rows + 64 + 56:rows + 64 + 64]
     assert len(words) == rows + 64 * steps
+
+
+# adder corners
+
+def check_adder_element(corners, coefficients):
+    for side, coefficient in (("first", coefficients.south), ("second", coefficients.centre)):
+        odd = gen_vectors.odd_significand(coefficient)
+        for bit in range(3, 11) if odd else (13, 14, 15, 16, 17, 18, 19, 21):
+            assert ("only", side, bit) in corners, (side, bit)
+    for lost in range(1, 5):
+        assert ("cancel", lost, 0) in corners, lost
+    assert len({corner[2] for corner in corners if corner[0] == "near"}) >= 18
+    assert len([corner for corner in corners if corner[0] == "tie"]) >= 10
+    assert len([corner for corner in corners if corner[0] == "nearest"]) >= 14
+
+
+def test_addition_corners():
+    one = km.float_to_bits(1.0)
+    corners = gen_vectors.addition_corners(km.float_to_bits(2.0 ** -24), one)
+    assert ("tie", "first", 24) in corners and ("near", "first", 24) in corners
+
+    # a tie that rounds up is near but not counted as a tie
+    corners = gen_vectors.addition_corners(one, km.float_to_bits(3 * 2.0 ** -24))
+    assert ("tie", "second", 23) not in corners and ("near", "second", 23) in corners
+
+    corners = gen_vectors.addition_corners(one, km.float_to_bits(2.0 ** -24 + 2.0 ** -40))
+    assert ("only", "second", 7) in corners and ("nearest", "second", 7) not in corners
+    corners = gen_vectors.addition_corners(one, km.float_to_bits(2.0 ** -10 + 2.0 ** -24 + 2.0 ** -26))
+    assert ("only", "second", 7) in corners and ("nearest", "second", 7) in corners
+
+    assert gen_vectors.addition_corners(km.float_to_bits(-1.0), km.float_to_bits(1.0 + 2.0 ** -10)) == [
+        ("cancel", 10, 0)]
+
+
+def test_adder_vectors_reach_the_adder_corners(tmp_path):
+    _, coverage = gen_vectors.generate(tmp_path)
+    tile = gen_vectors.adder_coefficients(gen_vectors.ADDER_PLANS[0])
+    for element in range(4):
+        corners = {key[1:] for key in coverage["adder"] if key[0] == element}
+        check_adder_element(corners, tile[element])
+    for t in range(km.TILES):
+        plan = gen_vectors.adder_coefficients(gen_vectors.ADDER_PLANS[t // 2])
+        for element in range(4):
+            corners = {key[2:] for key in coverage["cluster adder"] if key[:2] == (t, element)}
+            check_adder_element(corners, plan[element])
+    assert coverage["cluster fixed"]["h tie"] > km.TILES * km.ROWS * km.COLUMNS // 5

@@ -152,6 +152,7 @@ module cluster_tb;
   real tck_ns = 50.0;
   string test_name = "workload";
   string vector_path = "";
+  string adder_vector_path = "tb/vectors/cluster_adder.hex";
   int unsigned random_state = 32'h2545_F491;
   int unsigned pressure_state = 32'h9E37_79B9;
   int pressure_percent = 100;
@@ -1338,6 +1339,15 @@ module cluster_tb;
     vector_run(NB_MIRROR, 0, 1'b1, cycles, "fixed");
     check_expected_grids("fixed read-back");
     expect_quiet("fixed");
+
+    // rounding and cancellation corners of every adder, all edges fixed
+    read_vectors(adder_vector_path);
+    shadow_from_vectors(1'b0);
+    load_all_tiles();
+    write_config(1'b0);
+    vector_run(NB_MIRROR, 0, 1'b1, cycles, "adder corners");
+    check_expected_grids("adder corners read-back");
+    expect_quiet("adder corners");
   endtask
 
   // rst_n in every cycle of a packet
@@ -1663,6 +1673,39 @@ module cluster_tb;
     end
     tap_dr(32, '0);
     if (tap_out[31:0] !== IDCODE_VALUE) error($sformatf("IDCODE after trst_n in shift-dr is %h", tap_out[31:0]));
+
+    // an instruction and a scan that both pass through Pause and Exit2 on their way
+    tap_ir(IR_BYPASS);
+    begin
+      bit tdo;
+      logic [31:0] idcode;
+      int count;
+
+      // IDCODE into the instruction register: capture-ir straight to exit1-ir and pause-ir,
+      // then two bits at a time, each shift left through pause-ir and exit2-ir
+      bit [0:18] ir_tms = 19'b110_1001_0010_1001_0110;
+      bit [0:18] ir_tdi = 19'b000_0000_0100_0000_0000;
+      for (int i = 0; i < 19; i++) tap_clock(ir_tms[i], ir_tdi[i], tdo);
+
+      // shift-dr for 16 bits, pause twice, exit2 to shift-dr, 16 bits, then exit2 to update-dr
+      tap_clock(1'b1, 1'b0, tdo);
+      tap_clock(1'b0, 1'b0, tdo);
+      tap_clock(1'b0, 1'b0, tdo);
+      count = 0;
+      for (int half = 0; half < 2; half++) begin
+        for (int i = 0; i < 16; i++) begin
+          tap_clock(i == 15, 1'b0, tdo);
+          idcode[count] = tdo;
+          count++;
+        end
+        tap_clock(1'b0, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(half == 1, 1'b0, tdo);
+      end
+      tap_clock(1'b0, 1'b0, tdo);
+      if (idcode !== IDCODE_VALUE) error($sformatf("IDCODE through paused scans is %h", idcode));
+    end
 
     // the core side is untouched by the tap
     @(negedge clk);
@@ -2509,6 +2552,7 @@ module cluster_tb;
     void'($value$plusargs("tck_ns=%f", tck_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("vectors=%s", vector_path));
+    void'($value$plusargs("adder_vectors=%s", adder_vector_path));
     fork
       forever begin
         #(period_ns * 0.5 * 1ns);

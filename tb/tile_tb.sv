@@ -1151,6 +1151,7 @@ module tile_tb;
       "random": test_vectors("random", 2);
       "fixed": test_vectors("fixed", 2);
       "special": test_vectors("special", 2);
+      "adder": test_vectors("adder", 2);
       "reset_mid": test_reset_mid();
       "reset_long": test_reset_long();
       "halo_restart": test_halo_restart();

@@ -24,8 +24,8 @@ vectors:
 	$(PYTHON) model/gen_vectors.py
 
 bench:
-	signoff run signoff/tile.toml --only lock,design,bench,mutants
-	signoff run signoff/cluster.toml --only lock,design,bench,mutants
+	signoff run signoff/tile.toml -j 4 --only lock,design,bench,mutants
+	signoff run signoff/cluster.toml -j 4 --only lock,design,bench,mutants
 
 # tile through global placement; the flow stops on an unconstrained endpoint,
 # an unmatched constraint, an illegal macro or an unconnected supply
@@ -37,9 +37,9 @@ check-floorplan:
 	  openroad -no_splash -no_init -threads 1 -exit scripts/check_floorplan.tcl
 
 early:
-	signoff run signoff/tile.toml --early $$($(TILE) -s placed-db)
+	signoff run signoff/tile.toml -j 4 --early $$($(TILE) -s placed-db)
 	$(CLUSTER) synth
-	signoff run signoff/cluster.toml --early $$($(CLUSTER) -s synth-netlist)
+	signoff run signoff/cluster.toml -j 4 --early $$($(CLUSTER) -s synth-netlist)
 
 # tile stages: make tile-synth, tile-floorplan, tile-place, tile-cts, ...
 tile-%:

@@ -1,0 +1,115 @@
+source /opt/signoff/sdc.tcl
+
+# clk
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 38 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# tck
+create_clock -name tck -period 50000 [get_ports tck]
+set_clock_uncertainty -setup 38 [get_clocks tck]
+set_clock_uncertainty -hold 10 [get_clocks tck]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM has a typical view only, so its delays take 10% both ways
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# mode: scan off, test mode off, BIST idle
+# scan_en low selects the functional data input of every scan flop
+set_case_analysis 0 [get_ports scan_en]
+
+# test mode comes from the last stage of its synchronizer; its flop drives it
+# from QN (tie cells that the flow names after it have no Q pin)
+set test_mode_pin [get_pins u_test_mode_sync/q*/Q*]
+set test_mode_off [expr {[get_property $test_mode_pin lib_pin_name] eq "QN" ? 1 : 0}]
+# test mode held off in functional operation
+set_case_analysis $test_mode_off $test_mode_pin
+
+# BIST active is the register u_mbist/active
+set bist_active_pin [get_pins u_mbist/active*/Q*]
+set bist_idle [expr {[get_property $bist_active_pin lib_pin_name] eq "QN" ? 1 : 0}]
+# BIST held idle in functional operation
+set_case_analysis $bist_idle $bist_active_pin
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {tap_tdo tap_tdo_en scan_out[*]}]
+
+# fabric streams
+set clk_outside [at_mean_arrival clk]
+set fabric_inputs [get_ports {fab_rx_valid fab_rx_data[*] fab_tx_ready}]
+set fabric_outputs [get_ports {fab_rx_ready fab_tx_valid fab_tx_data[*]}]
+set_input_delay {*}$clk_outside -max 500 $fabric_inputs
+set_input_delay {*}$clk_outside -min 0 $fabric_inputs
+set_output_delay {*}$clk_outside -max 500 $fabric_outputs
+set_output_delay {*}$clk_outside -min 0 $fabric_outputs
+
+# halo links
+set halo_inputs [get_ports {halo_n_rx_* halo_s_rx_*}]
+set halo_outputs [get_ports {halo_n_tx_* halo_s_tx_*}]
+set_input_delay {*}$clk_outside -max 625 $halo_inputs
+set_input_delay {*}$clk_outside -min 0 $halo_inputs
+set_output_delay {*}$clk_outside -max 625 $halo_outputs
+set_output_delay {*}$clk_outside -min 0 $halo_outputs
+
+# scan ports
+# outside shift mode the tester holds scan_in still and nothing samples
+# scan_out; one functional clk period bounds both
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# scan_in is static outside shift mode, so it has no hold check
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 1250 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# scan_out is not sampled outside shift mode, so it has no hold check
+set_false_path -hold -to [get_ports {scan_out[*]}]
+
+# test access port
+set tck_outside [at_mean_arrival tck]
+set tap_inputs [get_ports {tap_tms tap_tdi}]
+set tap_outputs [get_ports {tap_tdo tap_tdo_en}]
+set_input_delay {*}$tck_outside -max 20000 $tap_inputs
+set_input_delay {*}$tck_outside -min 0 $tap_inputs
+set_output_delay {*}$tck_outside -max 20000 $tap_outputs
+set_output_delay {*}$tck_outside -min 0 $tap_outputs
+
+# resets
+# rst_n is asynchronous and enters through the reset synchronizer; one functional clk
+# period keeps its assertion within a cycle of every register it clears
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n has no clock, so it has no hold check
+set_false_path -hold -from [get_ports rst_n]
+# trst_n is asynchronous to both clocks; a tenth of the tck period bounds its
+# assertion at the TAP and at the synchronizers it clears
+set_max_delay 5000 -ignore_clock_latency -from [get_ports trst_n]
+# trst_n has no clock, so it has no hold check
+set_false_path -hold -from [get_ports trst_n]
+
+# crossings between tck and clk
+# MBIST start is a level held by the instruction register and synchronized in
+# clk; one functional clk period bounds its arrival at the first stage
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks tck] -to [get_pins u_mbist_start_sync/first*/D]
+# MBIST start is sampled by a synchronizer, so hold does not apply
+set_false_path -hold -from [get_clocks tck] -to [get_pins u_mbist_start_sync/first*/D]
+# test mode is a static level synchronized in clk; one functional clk period bounds it
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks tck] -to [get_pins u_test_mode_sync/first*/D]
+# test mode is sampled by a synchronizer, so hold does not apply
+set_false_path -hold -from [get_clocks tck] -to [get_pins u_test_mode_sync/first*/D]
+# MBIST done is a level synchronized in tck; one functional clk period bounds it
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_mbist_done_sync/first*/D]
+# MBIST done is sampled by a synchronizer, so hold does not apply
+set_false_path -hold -from [get_clocks clk] -to [get_pins u_mbist_done_sync/first*/D]
+# MBIST results are held from before done rises and are copied two tck edges
+# after done reaches its synchronizer; one tck period leaves a period of margin
+set_max_delay 50000 -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_tap/status_q*/D]
+# MBIST results are copied only while they are held, so hold does not apply
+set_false_path -hold -from [get_clocks clk] -to [get_pins u_tap/status_q*/D]

@@ -1,0 +1,76 @@
+HOOKS = flow/cluster
+
+export DESIGN_NAME = katla_cluster
+export DESIGN_NICKNAME = cluster
+export PLATFORM = asap7
+
+# tile views: katla_tile.lef, katla_tile_slow.lib and katla_tile_fast.lib of
+# the tile flow's abstract; TILE_VIEWS can point at earlier views meanwhile
+TILE_VIEWS ?= build/tile/results/asap7/tile/base
+export TILE_LEF = $(TILE_VIEWS)/katla_tile.lef
+TILE_LIB_SLOW = $(TILE_VIEWS)/katla_tile_slow.lib
+TILE_LIB_FAST = $(TILE_VIEWS)/katla_tile_fast.lib
+
+# the SRAM comes from the platform, which has no GDS for it
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(wildcard $(TILE_LIB_SLOW))
+
+# synthesis
+# The tile is a macro here, known by its Liberty. Before the tile flow has
+# written one, the tile's RTL stands in as a black box.
+export VERILOG_FILES = $(foreach module, cluster seq cfg bank sram mbist tap sync \
+  reset_sync clock_gate, rtl/katla_$(module).sv)
+ifeq ($(wildcard $(TILE_LIB_SLOW)),)
+  export VERILOG_FILES += $(filter-out $(VERILOG_FILES), $(wildcard rtl/katla_*.sv))
+  export SYNTH_BLACKBOXES = katla_tile
+  export SYNTH_CANONICALIZE_TCL = $(HOOKS)/synth_blackbox.tcl
+endif
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SDC_FILE = constraints/cluster/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# corners
+# The flow repairs both. The SRAM has one typical view, used at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_LIB_FAST)
+
+# floorplan
+# The die follows the tile (97.038 by 69.930 um): 4 tiles and 5 channels of
+# at most 12 um across, 448.2 rounded down to 448.032; two 46 um bands, two
+# tile rows and one channel up, 243.9 rounded to 243.648. geometry.tcl stops
+# the flow when the tile and these figures disagree.
+export DIE_AREA = 0 0 448.032 243.648
+export CORE_AREA = 1.080 1.080 446.952 242.568
+export FOOTPRINT_TCL = $(HOOKS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
+export PDN_TCL = $(HOOKS)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_repair.tcl
+
+# clock tree and repair
+export HOLD_SLACK_MARGIN = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
+export CLUSTER_SDC = $(SDC_FILE)
+
+# routing
+# signals to M7; M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(HOOKS)/layer_rc.tcl
+export SKIP_REPORT_METRICS = 1

@@ -58,14 +58,13 @@ set blockage [odb::dbBlockage_create $block 0 [katla::um $middle_bottom] \
   [katla::um $::katla::die_width] [katla::um $middle_top]]
 $blockage setSoft
 
-# bands: each bank loop stays in the band of its tile row; the north band
-# holds banks 4 to 7 and the north halo registers, the south band the rest.
-# Both are fences, since the placer lets an inclusive region's cells out.
+# bands: each bank loop should stay in the band of its tile row, banks 4 to 7
+# and the north halo registers in the north band, the rest in the south band.
+# The regions guide the placer but do not hold it: a fence needs groups, and
+# with them the repair buffers that join no group stop legalization.
 set south [odb::dbRegion_create $block south_band]
-$south setRegionType EXCLUSIVE
 odb::dbBox_create $south 0 0 [katla::um $::katla::die_width] [katla::um $rows_bottom]
 set north [odb::dbRegion_create $block north_band]
-$north setRegionType EXCLUSIVE
 odb::dbBox_create $north 0 [katla::um $rows_top] [katla::um $::katla::die_width] \
   [katla::um $::katla::die_height]
 

@@ -1,0 +1,92 @@
+Runs
+====
+
+One row per run that decided something; each has a record of its own in this
+folder. Slack is at the slow corner (setup) and the fast corner (hold), from
+the flow's own reports unless the record says otherwise. A dash means that
+the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - ``tile-synth-place-1``
+     - tile, depth 12
+     - placement
+     - +5.4
+     - 0
+     - -10.4 (before the tree)
+     - none (congestion 0.87)
+     - -
+     - 3,902.9
+   * - ``tile-cts-1``
+     - tile, depth 12
+     - clock tree
+     - +1.8
+     - 0
+     - +5.8
+     - -
+     - -
+     - -
+   * - ``tile-window-depth``
+     - tile, depths 8, 12, 16
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,516 / 3,729 / 3,864
+   * - ``tile-synth-cts-2``
+     - tile, depth 8
+     - clock tree
+     - +27.0
+     - 0
+     - +6.0
+     - -
+     - -
+     - 3,796.9 (placed)
+   * - ``cluster-synth-1``
+     - cluster
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``cluster-ir-floorplan``
+     - cluster
+     - floorplan, static drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``tile-route-1``
+     - tile, depth 8
+     - GDS
+     - +14.9
+     - 0
+     - +1.2
+     - 0
+     - 0 (router)
+     - 4,026.1
+   * - ``cluster-place-1``
+     - cluster
+     - placement
+     - +56.2
+     - 0
+     - -9.3 (before the tree)
+     - not run (congestion estimate 1.11)
+     - -
+     - 3,732 (top cells)

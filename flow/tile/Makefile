@@ -16,7 +16,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=8 \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final abstract check image
+.PHONY: synth floorplan place gpl placed-db cts route final eco views abstract check check-slvt check-clocks \
+  test-checks image
 
 synth:
 	$(ORFS) synth
@@ -34,6 +35,14 @@ floorplan: $(WORK)/core_area.mk
 place: floorplan
 	$(ORFS) place
 
+# through global placement, for continuous integration
+gpl: floorplan
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+placed-db:
+	@if [ -f $(RESULTS)/3_place.odb ]; then echo $(RESULTS)/3_place.odb; \
+	  else echo $(RESULTS)/3_3_place_gp.odb; fi
+
 cts: place
 	$(ORFS) cts
 
@@ -43,19 +52,89 @@ route: cts
 final: route
 	$(ORFS) finish
 
-abstract: final
-	$(ORFS) generate_abstract
+# routed database with the dropped clock pins joined, as the eco variant
+ECO = $(WORK)/results/asap7/tile/eco
+eco: final
+	mkdir -p $(ECO) $(WORK)/reports/asap7/tile/eco $(WORK)/logs/asap7/tile/eco
+	ECO_START=$(RESULTS)/6_final.odb ECO_RESULTS=$(ECO) ECO_REPORTS=$(WORK)/reports/asap7/tile/eco \
+	  openroad -no_splash -no_init -threads 8 -exit flow/tile/eco.tcl
+	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# hand-off views for the cluster, one openroad session a corner
+corner_libs = $(filter-out %:,$(shell $(ORFS) print-$(1)_NLDM_LIB_FILES))
+LIBERTY_slow = WC
+LIBERTY_typical = TC
+LIBERTY_fast = BC
+CORNERS = slow typical fast
+VIEWS = $(RESULTS)/katla_tile.lef $(foreach corner,$(CORNERS),$(RESULTS)/katla_tile_$(corner).lib)
+
+views: final
+	$(MAKE) --no-print-directory -f flow/tile/Makefile $(VIEWS)
+
+$(RESULTS)/katla_tile_%.lib: $(RESULTS)/6_final.odb flow/tile/views.tcl constraints/tile/views.sdc
+	VIEW_RESULTS=$(RESULTS) VIEW_CORNER=$* VIEW_LIBERTY="$(call corner_libs,$(LIBERTY_$*))" \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  openroad -no_splash -no_init -threads 1 -exit flow/tile/views.tcl
+
+$(RESULTS)/katla_tile.lef: $(RESULTS)/6_final.odb flow/tile/abstract.tcl
+	VIEW_RESULTS=$(RESULTS) openroad -no_splash -no_init -threads 1 -exit flow/tile/abstract.tcl
+
+abstract: views
 
 # one stage again, without its dependencies (do-floorplan, do-place, do-cts and so on)
 do-%:
 	$(ORFS) do-$*
 
-check:
-	TILE_ODB=$(RESULTS)/3_place.odb TILE_CONFIG=flow/tile/config.mk \
-	  openroad -no_splash -no_init -threads 1 -exit scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = openroad -no_splash -no_init -threads 1 -exit scripts/check_floorplan.tcl
+CHECK_SLVT = openroad -no_splash -no_init -threads 1 -exit scripts/check_slvt.tcl
+CHECK_CLOCKS = openroad -no_splash -no_init -threads 1 -exit scripts/check_port_clocks.tcl
 
-image:
-	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_BOXES=$(WORK)/tile_placed.txt \
+check:
+	TILE_ODB=$(RESULTS)/3_place.odb TILE_CONFIG=flow/tile/config.mk $(CHECK_FLOORPLAN)
+
+check-slvt:
+	TILE_ODB=$(RESULTS)/6_final.odb $(CHECK_SLVT)
+
+# port registers at every corner and mode, on the parasitics of the views
+check-clocks: views
+	status=0; \
+	$(foreach corner,$(CORNERS),for mode in func shift capture; do \
+	  CHECK_CORNER=$(corner) CHECK_MODE=$$mode CHECK_LIBERTY="$(call corner_libs,$(LIBERTY_$(corner)))" \
+	  CHECK_SPEF=$(RESULTS)/katla_tile_$(corner).spef $(CHECK_CLOCKS) || status=1; done;) \
+	exit $$status
+
+# each check must fail on its bad case, and say so
+BAD = $(WORK)/bad
+test-checks:
+	mkdir -p $(BAD)
+	GOOD_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(BAD)/floorplan.odb \
+	  openroad -no_splash -no_init -threads 1 -exit tests/cases/tile_bad_floorplan.tcl
+	TILE_ODB=$(BAD)/floorplan.odb $(CHECK_FLOORPLAN) > $(BAD)/floorplan.log || true
+	grep 'check_floorplan: 3 failures' $(BAD)/floorplan.log
+	TILE_ODB=$(RESULTS)/3_place.odb TILE_CONFIG=tests/cases/tile_routing_above_m6.mk \
+	  $(CHECK_FLOORPLAN) > $(BAD)/routing.log || true
+	grep 'above M6' $(BAD)/routing.log
+	GOOD_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(BAD)/supply.odb \
+	  openroad -no_splash -no_init -threads 1 -exit tests/cases/tile_unconnected_supply.tcl
+	TILE_ODB=$(BAD)/supply.odb $(CHECK_FLOORPLAN) > $(BAD)/supply.log || true
+	grep 'supply pins are not on a supply net' $(BAD)/supply.log
+	GOOD_ODB=$(RESULTS)/6_final.odb BAD_ODB=$(BAD)/slvt.odb \
+	  openroad -no_splash -no_init -threads 1 -exit tests/cases/tile_slvt_heavy.tcl
+	TILE_ODB=$(BAD)/slvt.odb $(CHECK_SLVT) > $(BAD)/slvt.log || true
+	grep 'check_slvt: FAIL' $(BAD)/slvt.log
+	GOOD_ODB=$(RESULTS)/6_final.odb BAD_ODB=$(BAD)/port_clock.odb \
+	  openroad -no_splash -no_init -threads 1 -exit tests/cases/tile_late_port_clock.tcl
+	TILE_ODB=$(BAD)/port_clock.odb CHECK_CORNER=slow CHECK_MODE=func \
+	  CHECK_LIBERTY="$(call corner_libs,WC)" CHECK_SPEF=$(RESULTS)/katla_tile_slow.spef \
+	  $(CHECK_CLOCKS) > $(BAD)/port_clock.log || true
+	grep 'check_port_clocks: FAIL' $(BAD)/port_clock.log
+
+image: doc/images/tile_placed.png doc/images/tile_routed.png
+
+doc/images/tile_placed.png: $(RESULTS)/3_place.odb
+doc/images/tile_routed.png: $(RESULTS)/6_final.odb
+doc/images/tile_%.png: flow/tile/image.tcl flow/tile/image.py
+	IMAGE_ODB=$(filter %.odb,$^) IMAGE_BOXES=$(WORK)/tile_$*.txt \
 	  openroad -no_splash -no_init -threads 1 -exit flow/tile/image.tcl
-	klayout -zz -rd boxes=$(WORK)/tile_placed.txt -rd image=doc/images/tile_placed.png \
-	  -r flow/tile/image.py
+	klayout -zz -rd boxes=$(WORK)/tile_$*.txt -rd image=$@ -r flow/tile/image.py

@@ -57,3 +57,6 @@ export HOLD_SLACK_MARGIN = 6
 
 # route
 export MIN_CLK_ROUTING_LAYER = M4
+
+# final
+export POST_FINAL_REPORT_TCL = $(TILE_DIR)/final_timing.tcl

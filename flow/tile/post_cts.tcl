@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_pins.tcl]
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(TILE_SDC)

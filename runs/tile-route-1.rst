@@ -88,4 +88,6 @@ Not checked
 -----------
 
 The final figures are the flow's, from its own SDC without case analysis,
-and not sign-off's per-mode figures, which are in the sign-off record.
+and not sign-off's per-mode figures, which are in the sign-off record. They
+also leave out the 32 flops behind the clock gate whose clock pin the tree
+step dropped, which only sign-off found.

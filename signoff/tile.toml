@@ -1,10 +1,14 @@
 include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 
+# the routed database: base, or eco once the eco target has run (-D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/tile/results/asap7/tile/base/1_2_yosys.v"
-odb = "build/tile/results/asap7/tile/base/6_final.odb"
-gds = "build/tile/results/asap7/tile/base/6_final.gds"
+odb = "build/tile/results/asap7/tile/$variant/6_final.odb"
+gds = "build/tile/results/asap7/tile/$variant/6_final.gds"
 
 # modes
 [[mode]]

@@ -111,7 +111,9 @@ test-checks:
 	GOOD_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(BAD)/floorplan.odb \
 	  openroad -no_splash -no_init -threads 1 -exit tests/cases/tile_bad_floorplan.tcl
 	TILE_ODB=$(BAD)/floorplan.odb $(CHECK_FLOORPLAN) > $(BAD)/floorplan.log || true
-	grep 'check_floorplan: 3 failures' $(BAD)/floorplan.log
+	grep 'halo_n_rx_valid is on M4' $(BAD)/floorplan.log
+	grep 'out_valid is not on the east edge' $(BAD)/floorplan.log
+	grep 'chain 3 breaks' $(BAD)/floorplan.log
 	TILE_ODB=$(RESULTS)/3_place.odb TILE_CONFIG=tests/cases/tile_routing_above_m6.mk \
 	  $(CHECK_FLOORPLAN) > $(BAD)/routing.log || true
 	grep 'above M6' $(BAD)/routing.log

@@ -15,7 +15,7 @@ puts $out [box_line die [$block getDieArea]]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[string match TAPCELL* $master]} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
   switch -regexp -matchvar match -- $name {
     {^g_row\\\[(\d)\\\]\.g_column\\\[(\d)\\\]\.u_pe} { set kind pe[lindex $match 1][lindex $match 2] }
     {^u_halo_(north|south)} { set kind halo_[lindex $match 1] }

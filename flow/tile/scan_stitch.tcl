@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set clock [[$block findBTerm clk] getNet]
 
 # cells left driving nothing once a port is taken over, such as the ties on scan_out
@@ -172,8 +173,15 @@ for {set c 0} {$c < $chains} {incr c} {
   set out_pin [pin_box $out_name]
   set out_x [expr {[$core xMax] - [$latch_master getWidth]}]
   set out_latch [lockup scan_out_lockup_$c $out_x [$out_pin yMin]]
+
+  # The stitch takes the place of the port buffer, so scan_out gets one of its own again.
+  set port_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$c]
+  $port_buffer setLocation [expr {$out_x - [$buffer_master getWidth]}] [$out_pin yMin]
+  $port_buffer setPlacementStatus PLACED
+  [$port_buffer findITerm Y] connect $out_net
+  set out_net [output_net $out_latch Q]
+  [$port_buffer findITerm A] connect $out_net
   [$out_latch findITerm D] connect $previous
-  [$out_latch findITerm Q] connect $out_net
   puts $order_file "  latch scan_out_lockup_$c"
   puts $order_file "end"
   puts "scan: chain $c has $length flops"

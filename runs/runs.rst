@@ -81,6 +81,15 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0 (router)
      - 4,026.1
+   * - ``tile-signoff-1``
+     - tile, depth 8
+     - sign-off (FAIL)
+     - 0.0 (shift)
+     - 0
+     - +1.2
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4,000.4
    * - ``cluster-place-1``
      - cluster
      - placement

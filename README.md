@@ -10,16 +10,22 @@ multiply-accumulate elements with its halo units, placed eight times, and
 controllers with sixteen `fakeram_256x64` macros, the memory BIST and the
 TAP. The chip carries 48 copies of the cluster.
 
-![placed tile](doc/images/tile_placed.png)
+![routed tile](doc/images/tile_routed.png)
 
-The placed tile (run `tile-synth-place-1`, window depth 12); colours mark
-the elements, the halo units and the input and output stages. The placed
-cluster is in `doc/images/cluster_placed.png` (run `cluster-place-1`).
+The routed tile (run `tile-route-1`, window depth 8), with cells coloured by
+unit: the four elements in the middle and east, the halo units in the west
+third. The placed cluster is in `doc/images/cluster_placed.png` (run
+`cluster-place-1`).
 
-**Status: not signed off.** The tile has been routed to GDS; the cluster has
-been placed, with the tile represented by views of its clock-tree database.
-The full sign-off has not passed at either level, and RTL freeze has not
-been declared. Open items stand in `signoff/pending` with their figures.
+**Status: not signed off.** The tile has been routed to GDS with no router
+marker, and its first full sign-off run (`tile-signoff-1`) passed slack in
+every mode at both corners, DRC, LVS, routing, grid, clocks and sdc. It
+failed because the clock tree builder dropped the clock pin of one clock
+gate, leaving 32 flops unclocked, and because the scan outputs lost their
+port buffers; both are fixed in the flow (a scripted ECO for the first) but
+not yet signed off. The cluster has been placed, with the tile represented
+by views of its clock-tree database, and has not been routed. RTL freeze has
+not been declared. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -35,6 +41,9 @@ been declared. Open items stand in `signoff/pending` with their figures.
 | cluster outline | two rows of four, channels at most 12 um | 448.0 by 243.6 um, channels 11.97 and 11.86 um | `cluster-place-1` |
 | placed setup, slow corner | within 62 ps of the period | tile +113.8 ps, cluster +56.2 ps | `tile-synth-cts-2`, `cluster-place-1` |
 | tile routed setup and hold (flow) | 0 | +14.9 ps, +1.2 ps, no overflow, no router marker | `tile-route-1` |
+| tile sign-off slack, every mode and corner | 0 | setup func +72.0, capture +15.9, shift 0.0 ps; hold +1.2 ps (32 unclocked flops left out) | `tile-signoff-1` |
+| tile DRC and LVS | clean | pass | `tile-signoff-1` |
+| tile clock-pin slew, typical | 60 ps | 20.6 ps | `tile-signoff-1` |
 | SLVT share | at most 35% of cells | tile 28.4% placed, cluster 12.2% placed | `tile-synth-cts-2`, `cluster-place-1` |
 | scan chains | 12, lengths within 2% | tile 386 to 387 flops; cluster 3,484 to 3,494 (trial) | scan shift simulation |
 | static IR drop, cluster | 2.1% | 9.6% VDD, 15.4% VSS worst node on the floorplan (1.9% and 3.4% at the tiles); estimate | `cluster-ir-floorplan` |

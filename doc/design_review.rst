@@ -117,3 +117,29 @@ its status is kept in the README's results table and in the pending lists.
      - cluster bench run ``reset_packet`` (assertion in every cycle of a
        packet at the minimum length, and a beat in the first cycle that
        ready is high)
+   * - P1
+     - The plan sizes the tile at 88 by 63 um from 3,300 um2 of cells. The
+       synthesized tile has 3,516 um2 and scan adds 338 um2, so the core at
+       60% is 94.9 by 67.8 um and the cluster outline grows to 448 by 244 um.
+     - low
+     - The core is sized by script from the synthesized netlist and its scan
+       growth; the cluster outline follows the tile's LEF with channels kept
+       under 12 um.
+     - runs ``tile-synth-cts-2`` and ``cluster-place-1``; floorplan check
+   * - P2
+     - The top is planned at 18,000 cells and synthesizes to 25,020, mostly in
+       the bank controllers' 64-bit read, multiplexer, write and load
+       registers.
+     - low
+     - None: every register serves the bank loop or the load and read-back
+       paths, and the count is within the ceiling of 36,000. Listed as open.
+     - run ``cluster-synth-1``
+   * - P3
+     - With the planned grid and a bump array of 50 um, the static drop on the
+       cluster floorplan reads 9.6% (VDD) and 15.4% (VSS) at the macros and
+       1.9% and 3.4% at the tiles, against 2.1%.
+     - high
+     - A fifth bump row and denser M7 to M9 straps took the tiles from 5.7%
+       to 1.9% and 3.4%. Still open: the analysis hangs each macro's current
+       on one node, and the tile power is a vectorless estimate.
+     - run ``cluster-ir-floorplan``

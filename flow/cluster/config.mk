@@ -21,10 +21,11 @@ export ADDITIONAL_LIBS = $(SRAM_LIB) $(wildcard $(TILE_LIB_SLOW))
 # synthesis
 # The tile is a macro here, known by its Liberty. Before the tile flow has
 # written one, the tile's RTL stands in as a black box.
-export VERILOG_FILES = $(foreach module, cluster seq cfg bank sram mbist tap sync \
+TOP_FILES := $(foreach module, cluster seq cfg bank sram mbist tap sync \
   reset_sync clock_gate, rtl/katla_$(module).sv)
+export VERILOG_FILES = $(TOP_FILES)
 ifeq ($(wildcard $(TILE_LIB_SLOW)),)
-  export VERILOG_FILES += $(filter-out $(VERILOG_FILES), $(wildcard rtl/katla_*.sv))
+  export VERILOG_FILES = $(TOP_FILES) $(filter-out $(TOP_FILES), $(wildcard rtl/katla_*.sv))
   export SYNTH_BLACKBOXES = katla_tile
   export SYNTH_CANONICALIZE_TCL = $(HOOKS)/synth_blackbox.tcl
 endif

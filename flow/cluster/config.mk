@@ -6,7 +6,7 @@ export PLATFORM = asap7
 
 # tile views: katla_tile.lef, katla_tile_slow.lib and katla_tile_fast.lib of
 # the tile flow's abstract; TILE_VIEWS can point at earlier views meanwhile
-TILE_VIEWS ?= build/tile/results/asap7/tile/base
+TILE_VIEWS ?= build/tile/results/asap7/tile/eco
 export TILE_LEF = $(TILE_VIEWS)/katla_tile.lef
 TILE_LIB_SLOW = $(TILE_VIEWS)/katla_tile_slow.lib
 TILE_LIB_FAST = $(TILE_VIEWS)/katla_tile_fast.lib
@@ -16,6 +16,9 @@ SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
+# the platform has no layout of the SRAM, so its cell stays empty in the GDS
+export GDS_ALLOW_EMPTY = fakeram_256x64
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(wildcard $(TILE_LIB_SLOW))
 
 # synthesis
@@ -64,6 +67,10 @@ export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_repair.tcl
 
 # clock tree and repair
+# Clock wires are estimated on M5, and the tree takes LVT buffers of the tile's sizes.
+export LAYER_PARASITICS_FILE = $(HOOKS)/parasitics.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(HOOKS)/cts_setup.tcl
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/post_cts.tcl

@@ -15,3 +15,6 @@ report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_c
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# repair cells join the supplies
+global_connect

@@ -8,6 +8,8 @@
 
 set chains 12
 set block [ord::get_db_block]
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set middle [expr {[[$block getDieArea] yCenter]}]
 
@@ -95,9 +97,14 @@ for {set c 0} {$c < $chains} {incr c} {
     $iterm disconnect
     remove_unloaded $driver
   }
-  $out_port disconnect
-  odb::dbNet_destroy $out_net
-  $out_port connect $previous
+
+  # The stitch takes the place of the port buffer, so scan_out gets one of its own again.
+  set out_box [lindex [[lindex [$out_port getBPins] 0] getBoxes] 0]
+  set port_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$c]
+  $port_buffer setLocation [$out_box xMin] [expr {[$core yMin]}]
+  $port_buffer setPlacementStatus PLACED
+  [$port_buffer findITerm Y] connect $out_net
+  [$port_buffer findITerm A] connect $previous
 
   set length_a [llength [lindex $segments_a $c]]
   set length_b [llength [lindex $segments_b $c]]
@@ -109,3 +116,6 @@ for {set c 0} {$c < $chains} {incr c} {
   puts "scan: chain $c has $length_a + $length_b top flops"
 }
 close $order_file
+
+# new cells join the supplies
+global_connect

@@ -80,5 +80,8 @@ export CLUSTER_SDC = $(SDC_FILE)
 # signals to M7; M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
+# the layer settings are stored at the floorplan, so global routing reads them again
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/fastroute.tcl
 export PRE_FINAL_REPORT_TCL = $(HOOKS)/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1

@@ -1,8 +1,10 @@
-include = "signoff/cluster.limits.toml"
+include = ["signoff/cluster.limits.toml", "signoff/cluster_bumps.toml"]
 design = "designs/cluster.json"
 
+# the routed databases after each level's ECO stage (-D variant=base for the cluster's before it)
 [vars]
-tile = "build/tile/results/asap7/tile/base"
+tile = "build/tile/results/asap7/tile/eco"
+variant = "eco"
 
 [[macro]]
 name = "katla_tile"
@@ -22,8 +24,8 @@ reason = "scan chains are stitched by the flow after global placement; the RTL t
 
 [files]
 synth = "build/cluster/results/asap7/cluster/base/1_2_yosys.v"
-odb = "build/cluster/results/asap7/cluster/base/6_final.odb"
-gds = "build/cluster/results/asap7/cluster/base/6_final.gds"
+odb = "build/cluster/results/asap7/cluster/$variant/6_final.odb"
+gds = "build/cluster/results/asap7/cluster/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,9 +1,9 @@
 include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 
-# the routed database: base, or eco once the eco target has run (-D variant=eco)
+# the routed database after the ECO stage (-D variant=base for the one before it)
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/tile/results/asap7/tile/base/1_2_yosys.v"

@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 WORK = build/cluster
+HOOKS = flow/cluster
 RESULTS = $(WORK)/results/asap7/cluster/base
 
 # four threads while the tile flow runs, eight once the tile is placed
@@ -18,7 +19,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth synth-netlist placed-db floorplan place cts route finish ir-floorplan place-timing image
+.PHONY: synth synth-netlist placed-db floorplan place cts route finish eco views check-clocks ir-floorplan \
+  place-timing image
 
 # synthesis ends at the netlist, which needs no view of the tile
 synth:
@@ -32,6 +34,52 @@ placed-db:
 
 floorplan place cts route finish:
 	$(ORFS) $@
+
+# timing ECO on the routed database, as the eco variant; the flow's run target pipes its log
+# through tee, so the result file is the test of success
+ECO = $(WORK)/results/asap7/cluster/eco
+eco: finish
+	rm -f $(ECO)/6_1_fill.odb
+	mkdir -p $(ECO) $(WORK)/reports/asap7/cluster/eco $(WORK)/logs/asap7/cluster/eco
+	ECO_SDC=constraints/cluster/flow.sdc ECO_PRE_TCL=$(HOOKS)/eco_setup.tcl ECO_RESULTS=$(ECO) \
+	  ECO_REPORTS=$(WORK)/reports/asap7/cluster/eco \
+	  $(ORFS) run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco
+	test -f $(ECO)/6_1_fill.odb
+	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# hand-off views, one openroad session a corner
+TILE_VIEWS ?= build/tile/results/asap7/tile/eco
+SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+corner_libs = $(filter-out %:,$(shell $(ORFS) print-$(1)_NLDM_LIB_FILES))
+LIBERTY_slow = WC
+LIBERTY_typical = TC
+LIBERTY_fast = BC
+CORNERS = slow typical fast
+VIEWS = $(ECO)/katla_cluster.lef $(foreach corner,$(CORNERS),$(ECO)/katla_cluster_$(corner).lib)
+
+views: eco
+	$(MAKE) --no-print-directory -f flow/cluster/Makefile $(VIEWS)
+
+$(ECO)/katla_cluster_%.lib: $(ECO)/6_final.odb scripts/views.tcl constraints/cluster/views.sdc
+	VIEW_RESULTS=$(ECO) VIEW_NAME=katla_cluster VIEW_CORNER=$* VIEW_SDC=constraints/cluster/views.sdc \
+	  VIEW_LIBERTY="$(call corner_libs,$(LIBERTY_$*)) $(SRAM_LIB) $(TILE_VIEWS)/katla_tile_$*.lib" \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/views.tcl
+
+$(ECO)/katla_cluster.lef: $(ECO)/6_final.odb scripts/abstract.tcl
+	VIEW_RESULTS=$(ECO) VIEW_NAME=katla_cluster openroad -no_splash -no_init -threads 1 -exit scripts/abstract.tcl
+
+# clock insertion and skew at the port registers of clk, every corner and mode
+CHECK_CLOCKS = openroad -no_splash -no_init -threads 1 -exit scripts/check_port_clocks.tcl
+check-clocks: views
+	status=0; \
+	$(foreach corner,$(CORNERS),for mode in func shift capture bist; do \
+	  CHECK_ODB=$(ECO)/6_final.odb CHECK_CORNER=$(corner) CHECK_MODE=$$mode \
+	  CHECK_LIBERTY="$(call corner_libs,$(LIBERTY_$(corner))) $(SRAM_LIB) $(TILE_VIEWS)/katla_tile_$(corner).lib" \
+	  CHECK_SPEF=$(ECO)/katla_cluster_$(corner).spef CHECK_SDC=constraints/cluster/$$mode.sdc \
+	  CHECK_SKIP_PORTS="tap_*" $(CHECK_CLOCKS) || status=1; done;) \
+	exit $$status
 
 # static drop on the floorplan's grid, with the macros' power
 ir-floorplan: floorplan

@@ -9,6 +9,8 @@ REPORTS = $(WORK)/reports/asap7/tile/base
 # barred because it has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+TILE_SDC = constraints/tile/flow.sdc
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/tile/config.mk \
   WORK_HOME=$(WORK) \
@@ -52,12 +54,16 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# routed database with the dropped clock pins joined, as the eco variant
+# timing ECO on the routed database, with the dropped clock pins joined, as the eco variant;
+# the flow's run target pipes its log through tee, so the result file is the test of success
 ECO = $(WORK)/results/asap7/tile/eco
 eco: final
+	rm -f $(ECO)/6_1_fill.odb
 	mkdir -p $(ECO) $(WORK)/reports/asap7/tile/eco $(WORK)/logs/asap7/tile/eco
-	ECO_START=$(RESULTS)/6_final.odb ECO_RESULTS=$(ECO) ECO_REPORTS=$(WORK)/reports/asap7/tile/eco \
-	  openroad -no_splash -no_init -threads 8 -exit flow/tile/eco.tcl
+	ECO_SDC=$(TILE_SDC) ECO_PRE_TCL=flow/tile/clock_pins.tcl ECO_RESULTS=$(ECO) \
+	  ECO_REPORTS=$(WORK)/reports/asap7/tile/eco \
+	  $(ORFS) run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco
+	test -f $(ECO)/6_1_fill.odb
 	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
@@ -67,18 +73,20 @@ LIBERTY_slow = WC
 LIBERTY_typical = TC
 LIBERTY_fast = BC
 CORNERS = slow typical fast
-VIEWS = $(RESULTS)/katla_tile.lef $(foreach corner,$(CORNERS),$(RESULTS)/katla_tile_$(corner).lib)
+VIEWS = $(ECO)/katla_tile.lef $(foreach corner,$(CORNERS),$(ECO)/katla_tile_$(corner).lib)
 
-views: final
+# views of the database after the ECO, which is the tile that the cluster places
+views: eco
 	$(MAKE) --no-print-directory -f flow/tile/Makefile $(VIEWS)
 
-$(RESULTS)/katla_tile_%.lib: $(RESULTS)/6_final.odb flow/tile/views.tcl constraints/tile/views.sdc
-	VIEW_RESULTS=$(RESULTS) VIEW_CORNER=$* VIEW_LIBERTY="$(call corner_libs,$(LIBERTY_$*))" \
+$(ECO)/katla_tile_%.lib: $(ECO)/6_final.odb scripts/views.tcl constraints/tile/views.sdc
+	VIEW_RESULTS=$(ECO) VIEW_NAME=katla_tile VIEW_CORNER=$* VIEW_SDC=constraints/tile/views.sdc \
+	  VIEW_LIBERTY="$(call corner_libs,$(LIBERTY_$*))" \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  openroad -no_splash -no_init -threads 1 -exit flow/tile/views.tcl
+	  openroad -no_splash -no_init -threads 1 -exit scripts/views.tcl
 
-$(RESULTS)/katla_tile.lef: $(RESULTS)/6_final.odb flow/tile/abstract.tcl
-	VIEW_RESULTS=$(RESULTS) openroad -no_splash -no_init -threads 1 -exit flow/tile/abstract.tcl
+$(ECO)/katla_tile.lef: $(ECO)/6_final.odb scripts/abstract.tcl
+	VIEW_RESULTS=$(ECO) VIEW_NAME=katla_tile openroad -no_splash -no_init -threads 1 -exit scripts/abstract.tcl
 
 abstract: views
 
@@ -94,14 +102,14 @@ check:
 	TILE_ODB=$(RESULTS)/3_place.odb TILE_CONFIG=flow/tile/config.mk $(CHECK_FLOORPLAN)
 
 check-slvt:
-	TILE_ODB=$(RESULTS)/6_final.odb $(CHECK_SLVT)
+	TILE_ODB=$(ECO)/6_final.odb $(CHECK_SLVT)
 
 # port registers at every corner and mode, on the parasitics of the views
 check-clocks: views
 	status=0; \
 	$(foreach corner,$(CORNERS),for mode in func shift capture; do \
 	  CHECK_CORNER=$(corner) CHECK_MODE=$$mode CHECK_LIBERTY="$(call corner_libs,$(LIBERTY_$(corner)))" \
-	  CHECK_SPEF=$(RESULTS)/katla_tile_$(corner).spef $(CHECK_CLOCKS) || status=1; done;) \
+	  CHECK_SPEF=$(ECO)/katla_tile_$(corner).spef $(CHECK_CLOCKS) || status=1; done;) \
 	exit $$status
 
 # each check must fail on its bad case, and say so
@@ -121,21 +129,21 @@ test-checks:
 	  openroad -no_splash -no_init -threads 1 -exit tests/cases/tile_unconnected_supply.tcl
 	TILE_ODB=$(BAD)/supply.odb $(CHECK_FLOORPLAN) > $(BAD)/supply.log || true
 	grep 'supply pins are not on a supply net' $(BAD)/supply.log
-	GOOD_ODB=$(RESULTS)/6_final.odb BAD_ODB=$(BAD)/slvt.odb \
+	GOOD_ODB=$(ECO)/6_final.odb BAD_ODB=$(BAD)/slvt.odb \
 	  openroad -no_splash -no_init -threads 1 -exit tests/cases/tile_slvt_heavy.tcl
 	TILE_ODB=$(BAD)/slvt.odb $(CHECK_SLVT) > $(BAD)/slvt.log || true
 	grep 'check_slvt: FAIL' $(BAD)/slvt.log
-	GOOD_ODB=$(RESULTS)/6_final.odb BAD_ODB=$(BAD)/port_clock.odb \
+	GOOD_ODB=$(ECO)/6_final.odb BAD_ODB=$(BAD)/port_clock.odb \
 	  openroad -no_splash -no_init -threads 1 -exit tests/cases/tile_late_port_clock.tcl
 	TILE_ODB=$(BAD)/port_clock.odb CHECK_CORNER=slow CHECK_MODE=func \
-	  CHECK_LIBERTY="$(call corner_libs,WC)" CHECK_SPEF=$(RESULTS)/katla_tile_slow.spef \
+	  CHECK_LIBERTY="$(call corner_libs,WC)" CHECK_SPEF=$(ECO)/katla_tile_slow.spef \
 	  $(CHECK_CLOCKS) > $(BAD)/port_clock.log || true
 	grep 'check_port_clocks: FAIL' $(BAD)/port_clock.log
 
 image: doc/images/tile_placed.png doc/images/tile_routed.png
 
 doc/images/tile_placed.png: $(RESULTS)/3_place.odb
-doc/images/tile_routed.png: $(RESULTS)/6_final.odb
+doc/images/tile_routed.png: $(ECO)/6_final.odb
 doc/images/tile_%.png: flow/tile/image.tcl flow/tile/image.py
 	IMAGE_ODB=$(filter %.odb,$^) IMAGE_BOXES=$(WORK)/tile_$*.txt \
 	  openroad -no_splash -no_init -threads 1 -exit flow/tile/image.tcl

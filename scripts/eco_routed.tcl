@@ -1,0 +1,107 @@
+# Timing ECO on a routed database, run through the flow's 'run' target so that the level's
+# Liberty, layers and settings are loaded. ECO_SDC is the level's flow SDC, ECO_RESULTS the
+# variant folder that receives 6_1_fill.odb, and ECO_PRE_TCL an optional level script that
+# edits the netlist first (the tile's dropped clock pins).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+
+# constraints against the built tree, parasitics of the routed wires at each corner
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+# netlist before the edits
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins {}
+foreach net [$block getNets] {
+  dict set pins [$net getName] [llength [$net getITerms]]
+}
+
+# the router follows every edit from here; fillers leave room for new cells
+source_env_var_if_exists FASTROUTE_TCL
+if {![env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+remove_fillers
+global_route -start_incremental
+
+# edits
+set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
+  source $::env(ECO_PRE_TCL)
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing_helper
+
+# what changed: new cells, resized cells, and nets whose pins differ
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend added $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  }
+}
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $pins $name] || [dict get $pins $name] != [llength [$net getITerms]]} {
+    lappend touched $net
+  }
+}
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
+  }
+}
+set touched [lsort -unique $touched]
+puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $touched] nets touched"
+
+set out $::env(ECO_RESULTS)
+if {[llength $added] == 0 && [llength $resized] == 0 && [llength $touched] == 0} {
+  puts "eco: nothing to change, the routed database is kept"
+  filler_placement $::env(FILL_CELLS)
+  write_db $out/6_1_fill.odb
+  exit
+}
+
+# place only the new and resized cells, every other cell locked
+set moved [concat $added $resized]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
+  }
+}
+set touched [lsort -unique $touched]
+
+# route the touched nets again
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_REPORTS)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $out/6_1_fill.odb

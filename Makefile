@@ -9,11 +9,15 @@ CLUSTER = $(MAKE) --no-print-directory -f flow/cluster/Makefile
 
 .DEFAULT_GOAL := test
 include mk/checks.mk
+include mk/cluster_checks.mk
+include mk/flat.mk
+include mk/bist.mk
+include mk/signoff.mk
 
 .PHONY: test model-test vectors bench mutants flow-ci early check-floorplan \
-        signoff signoff-tile signoff-cluster clean
+        clean
 
-# continuous integration: model, benches and mutants at both levels, the tile
+# continuous integration: model, benches, coverage and mutants at both levels, the tile
 # through global placement with its floorplan check, early sign-off of both
 test: model-test bench flow-ci check-floorplan early
 
@@ -24,8 +28,8 @@ vectors:
 	$(PYTHON) model/gen_vectors.py
 
 bench:
-	signoff run signoff/tile.toml -j 4 --only lock,design,bench,mutants
-	signoff run signoff/cluster.toml -j 4 --only lock,design,bench,mutants
+	signoff run signoff/tile.toml -j 4 --only lock,design,bench,coverage,mutants
+	signoff run signoff/cluster.toml -j 4 --only lock,design,bench,coverage,mutants
 
 # tile through global placement; the flow stops on an unconstrained endpoint,
 # an unmatched constraint, an illegal macro or an unconnected supply
@@ -47,17 +51,6 @@ tile-%:
 
 cluster-%:
 	$(CLUSTER) $*
-
-# full rebuild of both levels to GDS, then the whole sign-off
-signoff: signoff-tile signoff-cluster
-
-signoff-tile:
-	$(TILE) abstract
-	signoff run signoff/tile.toml
-
-signoff-cluster: signoff-tile
-	$(CLUSTER) finish
-	signoff run signoff/cluster.toml
 
 clean:
 	rm -rf build/tile build/cluster build/signoff

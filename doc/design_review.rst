@@ -96,7 +96,9 @@ its status is kept in the README's results table and in the pending lists.
        the cluster edge, with no room for 136 halo_n registers.
      - medium
      - The north band holds the halo_n edge registers.
-     - floorplan check of pin sides and register placement at the cluster
+     - ``scripts/check_cluster_floorplan.tcl`` (``make check-cluster-floorplan``), which
+       finds the 144 halo_n edge registers (the 136 of the finding plus the receive
+       valid and first bits) from the ports and fails if one lies outside the north band
    * - S1
      - A read-back sent after a RUN waits for the run to end with
        ``fab_rx_ready`` low. If a neighbour is reset the run waits forever

@@ -1,9 +1,11 @@
-# Clock insertion and skew at the tile's port registers, at one corner in one mode.
+# Clock insertion and skew at a level's port registers, at one corner in one mode.
 # openroad -exit scripts/check_port_clocks.tcl, with CHECK_CORNER, CHECK_MODE, CHECK_LIBERTY
-# (the corner's files) and CHECK_SPEF; TILE_ODB names another database.
+# (the corner's files) and CHECK_SPEF; TILE_ODB names another tile database, and CHECK_ODB
+# with CHECK_SDC (the mode's files) another level.
 
 set odb_file build/tile/results/asap7/tile/base/6_final.odb
 if {[info exists ::env(TILE_ODB)]} { set odb_file $::env(TILE_ODB) }
+if {[info exists ::env(CHECK_ODB)]} { set odb_file $::env(CHECK_ODB) }
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 
@@ -17,21 +19,37 @@ foreach lib $::env(CHECK_LIBERTY) {
 }
 read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/tile/drivers.sdc
-read_sdc constraints/tile/$mode.sdc
+set sdc_files [list constraints/tile/drivers.sdc constraints/tile/$mode.sdc]
+if {[info exists ::env(CHECK_SDC)]} { set sdc_files $::env(CHECK_SDC) }
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
 
 # port registers
 # clk, rst_n, scan_en and test_mode reach every register in some mode, so they mark none.
+# Ports of another clock (the cluster's TAP) are named in CHECK_SKIP_PORTS.
+set skip [expr {[info exists ::env(CHECK_SKIP_PORTS)] ? $::env(CHECK_SKIP_PORTS) : {}}]
+proc skipped {port patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [get_full_name $port]]} { return 1 }
+  }
+  return 0
+}
 set sources {}
 foreach port [all_inputs] {
-  if {[get_full_name $port] ni {clk rst_n scan_en test_mode}} { lappend sources $port }
+  if {[get_full_name $port] in {clk tck rst_n trst_n scan_en test_mode}} continue
+  if {![skipped $port $skip]} { lappend sources $port }
+}
+set sinks {}
+foreach port [all_outputs] {
+  if {![skipped $port $skip]} { lappend sinks $port }
 }
 set pins {}
 foreach path [find_timing_paths -from $sources -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint] {
   lappend pins [get_property $path endpoint]
 }
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+foreach path [find_timing_paths -to $sinks -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1] {
   lappend pins [get_property $path startpoint]
 }

@@ -481,6 +481,13 @@ tile clock pins. The top's tree is balanced to the tile's own insertion delay,
 so that the top's registers, the macros and the tiles' registers see the same
 mean arrival. ``tck`` is asynchronous to ``clk`` in every mode.
 
+The tile's Liberty gives its clock pin a clock-tree path (172 to 217 ps at the
+slow corner in run ``tile-signoff-1``), which the tree builder takes as the
+tiles' insertion delay on a macro tree of its own. The SRAMs' clock pins are
+not on that tree: they hang on the nearest leaf of the register tree, because
+the macro tree reaches the tile pins about 200 ps before the registers. Every
+SRAM input needs about 50 ps of hold, which is repaired with HB delay cells.
+
 =======  ==========  =========================================================
 mode     clk period  case analysis
 =======  ==========  =========================================================

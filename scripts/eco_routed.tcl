@@ -39,6 +39,7 @@ if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+repair_design_helper
 repair_timing_helper
 
 # what changed: new cells, resized cells, and nets whose pins differ

@@ -101,7 +101,20 @@ foreach net $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_REPORTS)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $::env(ECO_REPORTS)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+
+# A pin beside a new cell can lose its access point on a net that was not touched (DRT-1231).
+# The router then starts again from the guides with every signal wire removed.
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} { error $message }
+  puts "eco: $message, every signal net is routed again from its guide"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route {*}$route_args
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

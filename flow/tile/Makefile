@@ -73,20 +73,22 @@ LIBERTY_slow = WC
 LIBERTY_typical = TC
 LIBERTY_fast = BC
 CORNERS = slow typical fast
-VIEWS = $(ECO)/katla_tile.lef $(foreach corner,$(CORNERS),$(ECO)/katla_tile_$(corner).lib)
+# views of the database after the ECO, which is the tile that the cluster places;
+# FINAL=$(RESULTS) writes them for the routed database before it
+FINAL ?= $(ECO)
+VIEWS = $(FINAL)/katla_tile.lef $(foreach corner,$(CORNERS),$(FINAL)/katla_tile_$(corner).lib)
 
-# views of the database after the ECO, which is the tile that the cluster places
 views: eco
 	$(MAKE) --no-print-directory -f flow/tile/Makefile $(VIEWS)
 
-$(ECO)/katla_tile_%.lib: $(ECO)/6_final.odb scripts/views.tcl constraints/tile/views.sdc
-	VIEW_RESULTS=$(ECO) VIEW_NAME=katla_tile VIEW_CORNER=$* VIEW_SDC=constraints/tile/views.sdc \
+$(FINAL)/katla_tile_%.lib: $(FINAL)/6_final.odb scripts/views.tcl constraints/tile/views.sdc
+	VIEW_RESULTS=$(FINAL) VIEW_NAME=katla_tile VIEW_CORNER=$* VIEW_SDC=constraints/tile/views.sdc \
 	  VIEW_LIBERTY="$(call corner_libs,$(LIBERTY_$*))" \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  openroad -no_splash -no_init -threads 1 -exit scripts/views.tcl
 
-$(ECO)/katla_tile.lef: $(ECO)/6_final.odb scripts/abstract.tcl
-	VIEW_RESULTS=$(ECO) VIEW_NAME=katla_tile openroad -no_splash -no_init -threads 1 -exit scripts/abstract.tcl
+$(FINAL)/katla_tile.lef: $(FINAL)/6_final.odb scripts/abstract.tcl
+	VIEW_RESULTS=$(FINAL) VIEW_NAME=katla_tile openroad -no_splash -no_init -threads 1 -exit scripts/abstract.tcl
 
 abstract: views
 
@@ -143,7 +145,7 @@ test-checks:
 image: doc/images/tile_placed.png doc/images/tile_routed.png
 
 doc/images/tile_placed.png: $(RESULTS)/3_place.odb
-doc/images/tile_routed.png: $(ECO)/6_final.odb
+doc/images/tile_routed.png: $(FINAL)/6_final.odb
 doc/images/tile_%.png: flow/tile/image.tcl flow/tile/image.py
 	IMAGE_ODB=$(filter %.odb,$^) IMAGE_BOXES=$(WORK)/tile_$*.txt \
 	  openroad -no_splash -no_init -threads 1 -exit flow/tile/image.tcl

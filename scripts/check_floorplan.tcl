@@ -6,7 +6,7 @@ set config_file flow/tile/config.mk
 if {[info exists ::env(TILE_ODB)]} { set odb_file $::env(TILE_ODB) }
 if {[info exists ::env(TILE_CONFIG)]} { set config_file $::env(TILE_CONFIG) }
 
-# Utilization (cells and taps over the core) is held to 60% within 4 points. The core is sized
+# Utilization (cells and taps over the core, fillers and decaps left out) is held to 60% within 4 points. The core is sized
 # from the synthesized netlist and its scan growth, and placement repair moved the figure by
 # under a point, so 4 points catch a core sized from a stale netlist without failing on repair.
 set utilization {0.56 0.64}
@@ -32,6 +32,7 @@ set die [$block getDieArea]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]

@@ -72,7 +72,7 @@ $(ECO)/katla_cluster.lef: $(ECO)/6_final.odb scripts/abstract.tcl
 
 # clock insertion and skew at the port registers of clk, every corner and mode
 CHECK_CLOCKS = openroad -no_splash -no_init -threads 1 -exit scripts/check_port_clocks.tcl
-check-clocks: views
+check-clocks: $(VIEWS)
 	status=0; \
 	$(foreach corner,$(CORNERS),for mode in func shift capture bist; do \
 	  CHECK_ODB=$(ECO)/6_final.odb CHECK_CORNER=$(corner) CHECK_MODE=$$mode \

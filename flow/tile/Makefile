@@ -104,14 +104,14 @@ check:
 	TILE_ODB=$(RESULTS)/3_place.odb TILE_CONFIG=flow/tile/config.mk $(CHECK_FLOORPLAN)
 
 check-slvt:
-	TILE_ODB=$(ECO)/6_final.odb $(CHECK_SLVT)
+	TILE_ODB=$(FINAL)/6_final.odb $(CHECK_SLVT)
 
 # port registers at every corner and mode, on the parasitics of the views
-check-clocks: views
+check-clocks: $(VIEWS)
 	status=0; \
 	$(foreach corner,$(CORNERS),for mode in func shift capture; do \
-	  CHECK_CORNER=$(corner) CHECK_MODE=$$mode CHECK_LIBERTY="$(call corner_libs,$(LIBERTY_$(corner)))" \
-	  CHECK_SPEF=$(ECO)/katla_tile_$(corner).spef $(CHECK_CLOCKS) || status=1; done;) \
+	  CHECK_ODB=$(FINAL)/6_final.odb CHECK_CORNER=$(corner) CHECK_MODE=$$mode \
+	  CHECK_LIBERTY="$(call corner_libs,$(LIBERTY_$(corner)))" CHECK_SPEF=$(FINAL)/katla_tile_$(corner).spef $(CHECK_CLOCKS) || status=1; done;) \
 	exit $$status
 
 # each check must fail on its bad case, and say so

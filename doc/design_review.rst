@@ -43,7 +43,9 @@ its status is kept in the README's results table and in the pending lists.
      - The project's own model of ``fakeram_256x64`` replaces the word; the
        fault run uses it with one stuck bit.
      - every bench run; cluster bench runs ``mbist`` and ``mbist_fault``;
-       BIST simulation on the final netlist (not run yet)
+       ``make check-bist`` (the cluster netlist with all eight tile netlists in
+       Icarus, clean and with one stuck bit in word 90 of macro 12), run so far
+       on the placed cluster's netlist
    * - R4
      - A start toggle lets ``trst_n`` alone or ``rst_n`` alone start March
        C- mid-sweep, and ``rst_n`` clears the results while the
@@ -81,16 +83,18 @@ its status is kept in the README's results table and in the pending lists.
        under every bump with spread sources; IR drop on the floorplan before
        placement is judged; budget split 2.1% cluster and 0.3% tile.
      - IR drop on the cluster floorplan (runs record
-       ``cluster-ir-floorplan``); ``signoff run --only ir`` at both levels
-       (not run yet)
+       ``cluster-ir-floorplan``); sign-off ``ir`` at the tile (0.101% in
+       ``tile-signoff-2``) and at the cluster; ``scripts/check_ir_margin.py``
+       for the sum at 1.25 times the power
    * - R8
      - The tile's ``scan_out`` leaves a latch that opens on the falling
        edge, about 5.1 ns into a 10 ns shift period, against a 50% budget.
      - medium
      - The tile budgets ``scan_out`` at 40% and ``scan_in`` at 60% of the
        shift period.
-     - tile shift-mode constraints; flat timing of the chain hops (not run
-       yet)
+     - tile shift-mode constraints; ``make check-flat-timing`` reports the
+       chain hops between tiles in shift mode (run so far on a placed
+       stand-in of the cluster only)
    * - R9
      - With one south band the upper tiles' north edges lie within 2 um of
        the cluster edge, with no room for 136 halo_n registers.

@@ -131,14 +131,14 @@ test-checks:
 	  openroad -no_splash -no_init -threads 1 -exit tests/cases/tile_unconnected_supply.tcl
 	TILE_ODB=$(BAD)/supply.odb $(CHECK_FLOORPLAN) > $(BAD)/supply.log || true
 	grep 'supply pins are not on a supply net' $(BAD)/supply.log
-	GOOD_ODB=$(ECO)/6_final.odb BAD_ODB=$(BAD)/slvt.odb \
+	GOOD_ODB=$(FINAL)/6_final.odb BAD_ODB=$(BAD)/slvt.odb \
 	  openroad -no_splash -no_init -threads 1 -exit tests/cases/tile_slvt_heavy.tcl
 	TILE_ODB=$(BAD)/slvt.odb $(CHECK_SLVT) > $(BAD)/slvt.log || true
 	grep 'check_slvt: FAIL' $(BAD)/slvt.log
-	GOOD_ODB=$(ECO)/6_final.odb BAD_ODB=$(BAD)/port_clock.odb \
+	GOOD_ODB=$(FINAL)/6_final.odb BAD_ODB=$(BAD)/port_clock.odb \
 	  openroad -no_splash -no_init -threads 1 -exit tests/cases/tile_late_port_clock.tcl
 	TILE_ODB=$(BAD)/port_clock.odb CHECK_CORNER=slow CHECK_MODE=func \
-	  CHECK_LIBERTY="$(call corner_libs,WC)" CHECK_SPEF=$(ECO)/katla_tile_slow.spef \
+	  CHECK_LIBERTY="$(call corner_libs,WC)" CHECK_SPEF=$(FINAL)/katla_tile_slow.spef \
 	  $(CHECK_CLOCKS) > $(BAD)/port_clock.log || true
 	grep 'check_port_clocks: FAIL' $(BAD)/port_clock.log
 

@@ -99,3 +99,57 @@ the run did not reach the stage that gives the figure.
      - not run (congestion estimate 1.11)
      - -
      - 3,732 (top cells)
+   * - ``cluster-cts-1``
+     - cluster
+     - clock tree
+     - +78.8 (placed)
+     - 0
+     - met with 10 ps margin
+     - -
+     - -
+     - 29,801 cells
+   * - ``cluster-route-1``
+     - cluster
+     - global route
+     - -
+     - -
+     - -
+     - 854, then 0
+     - -
+     - -
+   * - ``cluster-route-2``
+     - cluster
+     - global route repair (stopped)
+     - -
+     - -
+     - -37.2 (global-route estimate)
+     - 0
+     - -
+     - -
+   * - ``tile-route-2``
+     - tile, depth 8
+     - GDS (ECO stopped on DRT-1231)
+     - +40.0
+     - 0
+     - +3.0
+     - 0
+     - 0 (router)
+     - 4,030
+   * - ``tile-signoff-2``
+     - tile, depth 8
+     - sign-off (OPEN: rtl)
+     - met (0.0 reported)
+     - 0
+     - +2.0
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4,003.8
+   * - ``own-checks-1``
+     - tile, cluster
+     - own checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -153,3 +153,12 @@ the run did not reach the stage that gives the figure.
      - -
      - -
      - -
+   * - ``cluster-route-3``
+     - cluster
+     - detailed route (running)
+     - -
+     - -
+     - -
+     - 0
+     - 169 after five rounds
+     - -

@@ -26,10 +26,15 @@ example::
   	srcs: net:tile_scan_in\[19\] net:VSS
   	bbox = (120.9010, 89.0240) - (120.9040, 89.0560) on Layer M6
 
-So the markers come from where the cluster's wires meet the tile's edge:
-the tile's M6 supply straps run to its boundary, and the cluster's M4 to M6
-signal wires and channel straps stop next to them. The route had not
-finished at the end of the session, so whether later rounds clear them is
-not known. Candidates for the next run, to be judged on this report: a
-routing keep-out of a few tracks along each tile edge on M4 to M6 at the
-cluster, or the tile's M6 straps stopped short of its boundary.
+The tile's LEF gives its M6 supply pins from x = 1.08 to 95.958 um inside
+the tile, an M6 obstruction over the whole tile, and signal pins on M6 at
+the very edge (``RECT 0 43.136 0.192 43.168``). The short above lies 0.1 um
+west of tile 1, between a signal wire into such a pin and a VSS strap of the
+cluster's own grid in the channel. The cluster's M6 channel straps repeat
+every 4.32 um from the core's origin, while the tiles stand at y = 45.888
+and 127.680 um, which are not multiples of 4.32 um from it, so a channel
+strap can end right beside a tile pin's track. This was read from the LEF,
+the grid script and the report, not tried. The route had not finished at
+the end of the session. Candidates for the next run, to be judged on this
+report: channel straps that stop a few tracks short of each tile, or that
+follow the tiles' own strap offset.

@@ -38,3 +38,10 @@ the grid script and the report, not tried. The route had not finished at
 the end of the session. Candidates for the next run, to be judged on this
 report: channel straps that stop a few tracks short of each tile, or that
 follow the tiles' own strap offset.
+
+The route was stopped after 24 rounds at 160 markers, since it had stopped
+converging (169 after round 4). The grid script now gives the tiles a halo
+of 1 um, so the channel straps end 1.1 um from each tile instead of 0.1 um
+(tried on the floorplan: the VSS strap west of tile 1 now ends at x =
+119.28 um, in place of 120.904), and the cluster was started again from its
+floorplan.

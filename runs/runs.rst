@@ -155,10 +155,10 @@ the run did not reach the stage that gives the figure.
      - -
    * - ``cluster-route-3``
      - cluster
-     - detailed route (running)
+     - detailed route (stopped)
      - -
      - -
      - -
      - 0
-     - 169 after five rounds
+     - 160 after 24 rounds
      - -

@@ -30,7 +30,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # tiles: their M6 pins meet the M7 straps
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells katla_tile -grid_over_boundary
+# The channel straps stop 1 um short of each tile. Ending 0.1 um from it, they lay beside the
+# tiles' edge pins on M6, and the router was left with 165 markers there (cluster-route-3).
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells katla_tile -grid_over_boundary \
+  -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # macros: M5 straps cross their M4 pins and meet the band's M6 straps

@@ -16,7 +16,7 @@ The routed tile (run `tile-route-2`, window depth 8), with cells coloured by
 unit: the four elements in the middle and east, the halo units in the west
 third. The placed cluster, with tiles and macros as boxes and the top's cells coloured by unit, is in `doc/images/cluster_placed.png` (the placement of run `cluster-cts-1`).
 
-**Status: not signed off.** The tile's sign-off (`tile-signoff-2`) says SIGNOFF OPEN: 26 checks pass, and the RTL check finds 925 registers that it cannot match, because synthesis merged registers that they depend on. The cluster has been placed, given its clock tree and globally routed with no overflow, and its detailed route was still running when this was written, at 169 markers on the tiles' edges after five rounds (`cluster-route-3`), so its sign-off, flat timing and the checks on its final netlist have not run. RTL freeze has not
+**Status: not signed off.** The tile's sign-off (`tile-signoff-2`) says SIGNOFF OPEN: 26 checks pass, and the RTL check finds 925 registers that it cannot match, because synthesis merged registers that they depend on. The cluster has been placed, given its clock tree and globally routed with no overflow, but its detailed route stalled at 160 markers on the tiles' edges, where the channel straps ended beside the tiles' pins (`cluster-route-3`). The grid now stops those straps 1 um short of the tiles, and the cluster's sign-off, flat timing and the checks on its final netlist have not run. RTL freeze has not
 been declared, because the tile's RTL check calls for an RTL change (below).
 Every miss stands in `signoff/pending` with its figure.
 

@@ -45,3 +45,14 @@ of 1 um, so the channel straps end 1.1 um from each tile instead of 0.1 um
 (tried on the floorplan: the VSS strap west of tile 1 now ends at x =
 119.28 um, in place of 120.904), and the cluster was started again from its
 floorplan.
+
+The restarted cluster (14 threads, final tile views) placed at +194.3 ps
+setup, took 2,394 hold buffers after the tree and routed globally with no
+overflow. Its detailed route was in its third round at the end of the
+session::
+
+  [INFO DRT-0199]   Number of violations = 11329.
+  [INFO DRT-0199]   Number of violations = 1513.
+
+against 12,664 and 1,641 in the stalled run. Whether the markers on the
+tiles' edges are gone was not known yet.

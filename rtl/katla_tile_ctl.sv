@@ -34,10 +34,13 @@ module katla_tile_ctl #(
 );
 
   localparam int GROUPS = WINDOW_DEPTH / 4;
+  // as wide as the group count needs, so that no group bit is constant (the rtl sign-off check
+  // found the constant upper bit of a 2-bit group merged away by synthesis at WINDOW_DEPTH 8)
+  localparam int GROUP_BITS = GROUPS > 1 ? $clog2(GROUPS) : 1;
 
-  logic [15:0] stage;
-  logic [1:0]  group_next;
-  logic [1:0]  stage_group [8];
+  logic [15:0]           stage;
+  logic [GROUP_BITS-1:0] group_next;
+  logic [GROUP_BITS-1:0] stage_group [8];
   logic [4:0]  stage_first;
   logic [7:0]  stage_last;
 
@@ -81,9 +84,9 @@ module katla_tile_ctl #(
 
   always_ff @(posedge clk) begin
     if (!reset_n || run_abort) begin
-      group_next <= 2'd0;
+      group_next <= '0;
     end else if (ctl_start) begin
-      group_next <= (32'(group_next) == GROUPS - 1) ? 2'd0 : group_next + 2'd1;
+      group_next <= (32'(group_next) == GROUPS - 1) ? '0 : group_next + GROUP_BITS'(1);
     end
   end
 
@@ -106,9 +109,9 @@ module katla_tile_ctl #(
   // element row r runs one edge behind row 0
   for (genvar r = 0; r < 2; r++) begin : g_row
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      localparam logic [1:0] GROUP = 2'(g);
-      localparam logic [1:0] PREVIOUS = 2'((g + GROUPS - 1) % GROUPS);
-      localparam logic [1:0] NEXT = 2'((g + 1) % GROUPS);
+      localparam logic [GROUP_BITS-1:0] GROUP = GROUP_BITS'(g);
+      localparam logic [GROUP_BITS-1:0] PREVIOUS = GROUP_BITS'((g + GROUPS - 1) % GROUPS);
+      localparam logic [GROUP_BITS-1:0] NEXT = GROUP_BITS'((g + 1) % GROUPS);
 
       // writes: south, then centre and shared, then north
       assign write_enable[r][4*g] = stage[r] && stage_group[r] == GROUP;

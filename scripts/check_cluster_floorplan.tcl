@@ -533,7 +533,8 @@ proc scan_sinks {net} {
     set pin [[$iterm getMTerm] getName]
     if {[[$inst getMaster] isBlock]} {
       if {[regexp {^scan_in\[(\d+)\]$} $pin -> index]} { lappend found [list tile $inst $index] }
-    } elseif {[regexp {^(BUF|HB)} $master]} {
+    } elseif {[regexp {^(BUF|HB)} $master] || ([regexp {^AND2} $master] && $pin eq "A")} {
+      # a buffer, or the AND that holds a scan output at 0 outside shift (its A pin)
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} { lappend found {*}[scan_sinks $out] }
     } elseif {$pin eq "SI" && [string match SDF* $master]} {

@@ -141,7 +141,10 @@ for {set c 0} {$c < $chains} {incr c} {
     set ports [lmap b [$out getBTerms] { $b getName }]
     foreach iterm [$out getITerms] {
       set driver [$iterm getInst]
-      if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      # through a port buffer, or the AND that holds scan_out at 0 outside shift (its A pin)
+      set driver_master [[$driver getMaster] getName]
+      if {![$iterm isOutputSignal] && ([regexp {^(BUF|HB)} $driver_master]
+          || ([regexp {^AND2} $driver_master] && [[$iterm getMTerm] getName] eq "A"))} {
         lappend ports {*}[lmap b [[[$driver findITerm Y] getNet] getBTerms] { $b getName }]
       }
     }

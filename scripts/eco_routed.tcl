@@ -93,7 +93,49 @@ foreach inst $moved {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
   }
 }
+
+# A new cell beside an old pin can take that pin's access point, and the router then stops on a
+# net that was not touched (DRT-1231, seen on the tile). So the nets of every cell within 1 um of
+# a moved cell are routed again too. Cells are binned by 5 um squares to find their neighbours.
+set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+set reach [$block getDbUnitsPerMicron]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend bins "$x $y" $inst
+    }
+  }
+}
+set neighbours {}
+foreach inst $moved {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+      if {![dict exists $bins "$x $y"]} continue
+      foreach other [dict get $bins "$x $y"] {
+        set b [$other getBBox]
+        if {[$b xMax] >= $x0 && [$b xMin] <= $x1 && [$b yMax] >= $y0 && [$b yMin] <= $y1} {
+          dict set neighbours $other 1
+        }
+      }
+    }
+  }
+}
+foreach inst [dict keys $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
+  }
+}
 set touched [lsort -unique $touched]
+puts "eco: [dict size $neighbours] cells within 1 um of a moved cell, [llength $touched] nets routed again"
 
 # route the touched nets again
 foreach net $touched {

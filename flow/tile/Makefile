@@ -11,11 +11,14 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 TILE_SDC = constraints/tile/flow.sdc
 
+# eight threads alone; five beside a cluster route
+NUM_CORES ?= 8
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/tile/config.mk \
   WORK_HOME=$(WORK) \
   FLOW_VARIANT=base \
-  NUM_CORES=8 \
+  NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: synth floorplan place gpl placed-db cts route final eco views abstract check check-slvt check-clocks \
@@ -24,8 +27,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 synth:
 	$(ORFS) synth
 
-$(WORK)/core_area.mk: $(RESULTS)/1_synth.odb flow/tile/core_area.tcl
-	SYNTH_ODB=$(RESULTS)/1_synth.odb CORE_AREA_FILE=$@ \
+# The die that the cluster's floorplan was built on (tile-route-2), held from RTL freeze on;
+# TILE_DIE= lets the netlist size it again.
+TILE_DIE ?= 97.038 69.930
+
+$(WORK)/core_area.mk: $(RESULTS)/1_synth.odb flow/tile/core_area.tcl flow/tile/Makefile
+	TILE_DIE="$(TILE_DIE)" SYNTH_ODB=$(RESULTS)/1_synth.odb CORE_AREA_FILE=$@ \
 	  openroad -no_splash -no_init -threads 1 -exit flow/tile/core_area.tcl
 
 $(RESULTS)/1_synth.odb:

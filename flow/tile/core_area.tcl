@@ -46,6 +46,23 @@ set column [expr {double([$site getWidth]) / $dbu}]
 set core [expr {$scan_area / $utilization}]
 set height [expr {$row * round(sqrt($core / $aspect) / $row)}]
 set width [expr {$column * round($height * $aspect / $column)}]
+puts [format "outline from the netlist: core %.3f x %.3f um" $width $height]
+
+# Once the cluster's floorplan is built on the tile's outline (its pitch and channels), the
+# outline is held: TILE_DIE gives the die, and the netlist's utilization after scan must stay
+# within 3 points of the target in it.
+if {[info exists ::env(TILE_DIE)] && $::env(TILE_DIE) ne ""} {
+  lassign $::env(TILE_DIE) fixed_width fixed_height
+  set width [expr {$fixed_width - 2 * $margin}]
+  set height [expr {$fixed_height - 2 * $margin}]
+  set fixed_utilization [expr {$scan_area / ($width * $height)}]
+  if {abs($fixed_utilization - $utilization) > 0.03} {
+    puts [format "Error: utilization %.3f after scan in the held outline, more than 0.03 from %.2f" \
+      $fixed_utilization $utilization]
+    exit 1
+  }
+  puts [format "outline held at die %.3f x %.3f um" $fixed_width $fixed_height]
+}
 
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]

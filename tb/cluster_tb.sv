@@ -2407,6 +2407,159 @@ module cluster_tb;
       check_expected_tiles($sformatf("read-back after neighbour cut %0d", c), 4 + 3 * c, 1);
     end
     expect_quiet("halo");
+
+    halo_partial_rows();
+    for (int side = 0; side < 2; side++) begin
+      for (int t = 0; t < tile_count; t++) reset_clears_receiver(side, t);
+    end
+    expect_quiet("halo rows against reset");
+  endtask
+
+  // positive normal values that h() keeps exactly; the low half is 0x0000 or 0x2000, so a high
+  // half stored as a low half, or the reverse, always changes the operand
+  function automatic logic [31:0] exact_value();
+    logic [31:0] value;
+    value = random32();
+    value[31] = 1'b0;
+    value[30:23] = 8'(128 + random_below(16));
+    value[15:14] = 2'b00;
+    value[12:0] = 13'd0;
+    return value;
+  endfunction
+
+  // The external receivers are read while each holds the first beats of a new row, after a
+  // gap in which the lane keeps its last beat. A word with north_halo or south_halo and no wait
+  // reads the receiver as it stands: the halves of the new row, then those of the last whole
+  // row. Lower tiles have cS = 1 and upper tiles cN = 1, so every result is one operand.
+  task automatic halo_partial_rows();
+    logic [31:0] grid [0:5][0:15];
+    logic [31:0] whole [0:7][0:15];
+    logic [31:0] part [0:7][0:15];
+    logic [31:0] held [0:7][0:15];
+    int beats [2][8];
+    int rows [6];
+    int index;
+    longint accepted;
+    longint done_cycle;
+    beats = '{'{4, 17, 26, 9, 1, 12, 31, 22}, '{13, 6, 30, 21, 28, 3, 18, 10}};
+    rows = '{0, 1, 2, 29, 30, 31};
+
+    // coefficients, linked edges, and strips 15 and 0 with halo rows and no waits
+    for (int t = 0; t < tile_count; t++)
+      command(coef_header(t, 1'b0, 0, 1'b1, 16'h0000, 16'h0000, 16'h0000, t < 4 ? HALF_ONE : 16'h0000,
+                          t < 4 ? 16'h0000 : HALF_ONE), ANS_ACK, "COEF_WRITE for partial rows");
+    command(edge_header(0, 1'b1, 0, 0, 1'b0, 1'b0), ANS_ACK, "EDGE_WRITE all linked");
+    command(make_header(OP_UPROG, 0, 1'b0, 0, 0, {83'd0, 13'h002F}), ANS_ACK, "UPROG_WRITE strip 15 with row 32");
+    command(make_header(OP_UPROG, 0, 1'b0, 1, 0, {83'd0, 13'h002F}), ANS_ACK, "UPROG_WRITE strip 15 with row 32");
+    command(make_header(OP_UPROG, 0, 1'b0, 2, 0, {83'd0, 13'h0010}), ANS_ACK, "UPROG_WRITE strip 0 with row -1");
+    command(make_header(OP_UPROG, 0, 1'b0, 3, 0, {83'd0, 13'h1010}), ANS_ACK, "UPROG_WRITE strip 0 with row -1, last");
+
+    for (int pass = 0; pass < 2; pass++) begin
+      // rows 0 to 2 and 29 to 31, the same in every tile
+      for (int r = 0; r < 6; r++) begin
+        for (int c = 0; c < column_count; c++) grid[r][c] = exact_value();
+      end
+      for (int block = 0; block < 2; block++) begin
+        load_buffer.delete();
+        for (int r = 3 * block; r < 3 * block + 3; r++) begin
+          for (int p = 0; p < 8; p++) load_buffer.push_back({grid[r][2 * p + 1], grid[r][2 * p]});
+        end
+        load_words(0, 1'b1, 8 * rows[3 * block], 12);
+      end
+
+      // a whole row, then the first beats of the next, on every external lane
+      halo_begin(0, 1'b0);
+      neighbours(NB_QUEUE, 0, 1'b0);
+      for (int i = 0; i < lane_count; i++) begin
+        for (int c = 0; c < column_count; c++) begin
+          whole[i][c] = exact_value();
+          part[i][c] = exact_value();
+        end
+        for (int b = 0; b < 32; b++) nb_push(i, {b == 0, b % 2 == 0 ? whole[i][b / 2][31:16] : whole[i][b / 2][15:0]});
+        for (int b = 0; b < beats[pass][i]; b++) nb_push(i, {b == 0, b % 2 == 0 ? part[i][b / 2][31:16] : part[i][b / 2][15:0]});
+        for (int c = 0; c < column_count; c++) begin
+          held[i][c][31:16] = (2 * c < beats[pass][i]) ? part[i][c][31:16] : whole[i][c][31:16];
+          held[i][c][15:0] = (2 * c + 1 < beats[pass][i]) ? part[i][c][15:0] : whole[i][c][15:0];
+        end
+      end
+      for (int i = 0; i < lane_count; i++) begin
+        while (nb_queue[i].size() > 0) @(negedge clk);
+      end
+      wait_cycles(4);
+
+      run_steps(1, accepted, done_cycle, 2000);
+
+      // lower tiles take row -1 from halo_s_rx, upper tiles row 32 from halo_n_rx
+      for (int t = 0; t < tile_count; t++) begin
+        for (int p = 0; p < 8; p++) begin
+          for (int half = 0; half < 2; half++) begin
+            logic [31:0] result [4];
+            index = 2 * p + half;
+            if (t < 4) begin
+              result[0] = held[4 + t][index];
+              result[1] = grid[0][index];
+              result[2] = grid[3][index];
+              result[3] = grid[4][index];
+            end else begin
+              result[0] = grid[1][index];
+              result[1] = grid[2][index];
+              result[2] = grid[5][index];
+              result[3] = held[t - 4][index];
+            end
+            for (int r = 0; r < 4; r++) begin
+              if (half == 0) shadow[t * TILE_WORDS + 8 * rows[r < 2 ? r : r + 2] + p][31:0] = from_half(to_half(result[r]));
+              else shadow[t * TILE_WORDS + 8 * rows[r < 2 ? r : r + 2] + p][63:32] = from_half(to_half(result[r]));
+            end
+          end
+        end
+        check_words(t, 0, 8, $sformatf("rows 0 and 1 with partial halo rows, pass %0d", pass));
+        check_words(t, 8 * 30, 8, $sformatf("rows 30 and 31 with partial halo rows, pass %0d", pass));
+      end
+    end
+    neighbours(NB_OFF, 0, 1'b0);
+  endtask
+
+  // One receiver alone against rst_n. A short program sends rows 0 and 31 over every link, so
+  // all sixteen receivers hold a whole row when rst_n falls. After the reset every other tile
+  // has that edge fixed, and a run whose one word waits on the receiver must still wait. The
+  // ABORT that ends it also clears the receivers, so each receiver needs its own reset.
+  task automatic reset_clears_receiver(input int side, input int tile);
+    longint accepted;
+    longint done_cycle;
+    string what;
+    what = $sformatf("%s receiver of tile %0d after rst_n", side == 0 ? "north" : "south", tile);
+
+    // strip 13 re-reads row 0, strip 15 row 31
+    halo_begin(0, 1'b0);
+    tx_partial_ok = 1'b1;
+    neighbours(NB_QUEUE, 0, 1'b1);
+    command(make_header(OP_UPROG, 0, 1'b0, 0, 0, {83'd0, 13'h004D}), ANS_ACK, "UPROG_WRITE strip 13 with row 0 out");
+    command(make_header(OP_UPROG, 0, 1'b0, 1, 0, {83'd0, 13'h004D}), ANS_ACK, "UPROG_WRITE strip 13 with row 0 out");
+    command(make_header(OP_UPROG, 0, 1'b0, 2, 0, {83'd0, 13'h00AF}), ANS_ACK, "UPROG_WRITE strip 15 with row 31 out");
+    command(make_header(OP_UPROG, 0, 1'b0, 3, 0, {83'd0, 13'h102F}), ANS_ACK, "UPROG_WRITE strip 15, last");
+    run_steps(1, accepted, done_cycle, 2000);
+    wait_cycles(20);
+    for (int i = 0; i < lane_count; i++) begin
+      if (tx_rows[i] != 1) error($sformatf("%s: halo_%s_tx lane %0d sent %0d rows before the reset", what, i < 4 ? "n" : "s", i % 4, tx_rows[i]));
+    end
+
+    rst_n = 1'b0;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait_cycles(12);
+    drop_answers_before(cycle);
+    neighbours(NB_OFF, 0, 1'b0);
+
+    command(edge_header(0, 1'b1, 0, 0, side == 0, side == 1), ANS_ACK, "EDGE_WRITE all fixed on one side");
+    command(edge_header(tile, 1'b0, 0, 0, 1'b0, 1'b0), ANS_ACK, "EDGE_WRITE one tile linked");
+    command(make_header(OP_UPROG, 0, 1'b0, 0, 0, {83'd0, side == 0 ? 13'h1201 : 13'h1101}), ANS_ACK, "UPROG_WRITE one word that waits");
+    send_packet(make_header(OP_RUN, 0, 1'b0, 0, 1, '0), 0);
+    wait_cycles(60);
+    check_status(0, 1'b1, 1'b0, side == 1, side == 0, 1'b0, what);
+    command(make_header(OP_ABORT, 0, 1'b0, 0, 0, '0), ANS_ACK, "ABORT of the waiting run");
+    wait_cycles(20);
+    if (done_q.size() != 0) error($sformatf("%s: the run did not wait for the row", what));
+    expect_quiet(what);
   endtask
 
   // random packets, one at a time, each answered with its own opcode

@@ -144,6 +144,8 @@ module tile_tb;
   int send_edge [2][$];
   logic [16:0] send_value [2][$];
   int send_last [2];
+  bit idle_data_set [2];
+  logic [15:0] idle_data [2];
 
   // receiver flag reference
   bit rx_in_row [2];
@@ -289,6 +291,12 @@ module tile_tb;
     return column[0] ? words[column / 2][63:32] : words[column / 2][31:0];
   endfunction
 
+  function automatic logic [15:0] row_half(input logic [63:0] words [0:7], input int half);
+    logic [31:0] value;
+    value = row_value(words, half / 2);
+    return half[0] ? value[15:0] : value[31:16];
+  endfunction
+
   // sends beats first_beat to last_beat of a row, gaps at random
   task automatic send_row(input int lane, input logic [63:0] words [0:7], input int start_edge,
                           input int first_beat, input int last_beat, input bit paced, input int gaps);
@@ -358,6 +366,9 @@ module tile_tb;
       data = send_value[lane][0][15:0];
       void'(send_edge[lane].pop_front());
       void'(send_value[lane].pop_front());
+    end
+    if (!valid && idle_data_set[lane]) begin
+      data = idle_data[lane];
     end
     if (lane == NORTH) begin
       halo_n_rx_valid <= valid;
@@ -1120,6 +1131,113 @@ module tile_tb;
     idle(5);
     default_neighbours();
     run_step();
+    idle(LATENCY + 5);
+    test_partial_rows();
+  endtask
+
+  // positive normal values that h() keeps exactly
+  function automatic logic [31:0] exact_value();
+    logic [31:0] value;
+    value = random32();
+    value[31] = 1'b0;
+    value[30:23] = 8'(113 + random_below(31));
+    value[12:0] = 13'd0;
+    return value;
+  endfunction
+
+  // a receiver that has taken the first beats of a row holds those halves of the new row and
+  // the rest of the last complete one
+  function automatic logic [31:0] partial_value(input logic [63:0] complete [0:7], input logic [63:0] partial [0:7],
+                                                input int beats, input int column);
+    logic [15:0] high;
+    logic [15:0] low;
+    high = (2 * column < beats) ? row_half(partial, 2 * column) : row_half(complete, 2 * column);
+    low = (2 * column + 1 < beats) ? row_half(partial, 2 * column + 1) : row_half(complete, 2 * column + 1);
+    return {high, low};
+  endfunction
+
+  // one pair that takes row -1 in slot 0 and row 32 in slot 3, rows 0 and 1 from the stream
+  task automatic halo_pair(input int pair);
+    for (int slot = 0; slot < 5; slot++) begin
+      idle_word();
+      ctl_pair = 3'(pair);
+      case (slot)
+        0: begin
+          ctl_start = 1'b1;
+          ctl_halo_s = 1'b1;
+        end
+        1: begin
+          in_valid = 1'b1;
+          in_data = drive_grid[grid_word(0, pair)];
+          expect_result(cycle + 1, grid_word(0, pair));
+        end
+        2: begin
+          in_valid = 1'b1;
+          in_data = drive_grid[grid_word(1, pair)];
+          expect_result(cycle + 1, grid_word(1, pair));
+        end
+        3: begin
+          ctl_halo_n = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+      tick();
+    end
+  endtask
+
+  // rows read while both receivers wait in a gap after each beat count of a new row. During gaps
+  // the lane carries the held half with its sign or its last FP16 bit flipped, so a half written
+  // outside its own beat shows. Only cS of row 0 and cN of row 1 are 1.0, so every result is the
+  // halo operand itself.
+  task automatic test_partial_rows();
+    logic [63:0] complete_south [0:7];
+    logic [63:0] complete_north [0:7];
+    logic [63:0] partial_south [0:7];
+    logic [63:0] partial_north [0:7];
+    for (int select = 0; select < 11; select++) begin
+      config_words[select] = 64'd0;
+    end
+    config_words[0] = {16'h3c00, 48'd0};
+    config_words[1] = {16'h3c00, 48'd0};
+    config_words[6] = 64'h3c00;
+    config_words[7] = 64'h3c00;
+    north_fixed = 1'b0;
+    south_fixed = 1'b0;
+    configure(1'b0);
+    idle(5);
+
+    for (int beats = 1; beats < 32; beats++) begin
+      for (int index = 0; index < 8; index++) begin
+        complete_south[index] = {exact_value(), exact_value()};
+        complete_north[index] = {exact_value(), exact_value()};
+        partial_south[index] = {exact_value(), exact_value()};
+        partial_north[index] = {exact_value(), exact_value()};
+        drive_grid[grid_word(0, index)] = {exact_value(), exact_value()};
+        drive_grid[grid_word(1, index)] = {exact_value(), exact_value()};
+      end
+      idle_data[SOUTH] = row_half(complete_south, beats) ^ (beats[0] ? 16'h2000 : 16'h8000);
+      idle_data[NORTH] = row_half(complete_north, beats) ^ (beats[0] ? 16'h2000 : 16'h8000);
+      idle_data_set[SOUTH] = 1'b1;
+      idle_data_set[NORTH] = 1'b1;
+      send_row(SOUTH, complete_south, cycle + 3, 0, 31, 1'b0, 20);
+      send_row(NORTH, complete_north, cycle + 3, 0, 31, 1'b0, 20);
+      send_row(SOUTH, partial_south, send_last[SOUTH] + 2, 0, beats - 1, 1'b0, 20);
+      send_row(NORTH, partial_north, send_last[NORTH] + 2, 0, beats - 1, 1'b0, 20);
+      for (int pair = 0; pair < 8; pair++) begin
+        expected_grid[grid_word(0, pair)] = {partial_value(complete_south, partial_south, beats, 2 * pair + 1),
+                                             partial_value(complete_south, partial_south, beats, 2 * pair)};
+        expected_grid[grid_word(1, pair)] = {partial_value(complete_north, partial_north, beats, 2 * pair + 1),
+                                             partial_value(complete_north, partial_north, beats, 2 * pair)};
+      end
+      idle_until(((send_last[NORTH] > send_last[SOUTH]) ? send_last[NORTH] : send_last[SOUTH]) + 3);
+      for (int pair = 0; pair < 8; pair++) begin
+        halo_pair(pair);
+      end
+      idle(LATENCY + 5);
+    end
+    idle_data_set[SOUTH] = 1'b0;
+    idle_data_set[NORTH] = 1'b0;
   endtask
 
   initial begin
@@ -1133,6 +1251,8 @@ module tile_tb;
       rx_fixed[lane] = 1'b0;
       flag_settle[lane] = 0;
       sampled_ready[lane] = 1'b0;
+      idle_data_set[lane] = 1'b0;
+      idle_data[lane] = 16'd0;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("vectors=%s", vector_path));

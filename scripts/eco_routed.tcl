@@ -70,6 +70,24 @@ foreach inst $resized {
 set touched [lsort -unique $touched]
 puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $touched] nets touched"
 
+# nets that the routed database's detailed route left with markers (ECO_DRC_REPORT) go again too
+set marked 0
+if {[info exists ::env(ECO_DRC_REPORT)] && [file exists $::env(ECO_DRC_REPORT)]} {
+  set stream [open $::env(ECO_DRC_REPORT)]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched $net
+        incr marked
+      }
+    }
+  }
+  close $stream
+}
+set touched [lsort -unique $touched]
+
 set out $::env(ECO_RESULTS)
 if {[llength $added] == 0 && [llength $resized] == 0 && [llength $touched] == 0} {
   puts "eco: nothing to change, the routed database is kept"
@@ -134,8 +152,10 @@ foreach inst [dict keys $neighbours] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
   }
 }
+
 set touched [lsort -unique $touched]
-puts "eco: [dict size $neighbours] cells within 1 um of a moved cell, [llength $touched] nets routed again"
+puts "eco: [dict size $neighbours] cells within 1 um of a moved cell, $marked marker sources,\
+  [llength $touched] nets routed again"
 
 # route the touched nets again
 foreach net $touched {

@@ -31,7 +31,7 @@ synth:
 # TILE_DIE= lets the netlist size it again.
 TILE_DIE ?= 97.038 69.930
 
-$(WORK)/core_area.mk: $(RESULTS)/1_synth.odb flow/tile/core_area.tcl flow/tile/Makefile
+$(WORK)/core_area.mk: $(RESULTS)/1_synth.odb flow/tile/core_area.tcl
 	TILE_DIE="$(TILE_DIE)" SYNTH_ODB=$(RESULTS)/1_synth.odb CORE_AREA_FILE=$@ \
 	  openroad -no_splash -no_init -threads 1 -exit flow/tile/core_area.tcl
 
@@ -68,6 +68,7 @@ eco: final
 	rm -f $(ECO)/6_1_fill.odb
 	mkdir -p $(ECO) $(WORK)/reports/asap7/tile/eco $(WORK)/logs/asap7/tile/eco
 	ECO_SDC=$(TILE_SDC) ECO_PRE_TCL=flow/tile/clock_pins.tcl ECO_RESULTS=$(ECO) \
+	  ECO_DRC_REPORT=$(WORK)/reports/asap7/tile/base/5_route_drc.rpt \
 	  ECO_REPORTS=$(WORK)/reports/asap7/tile/eco \
 	  $(ORFS) run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco
 	test -f $(ECO)/6_1_fill.odb

@@ -68,7 +68,7 @@
       "+test=halo",
       "+test=tap",
       "+test=mbist",
-      "+test=mbist_fault +sram_stuck_inst=g_bank[5].g_macro[1] +sram_stuck_bit=37 +sram_stuck_value=1",
+      "+test=mbist_fault +sram_stuck_inst=g_macro[1] +sram_stuck_bit=37 +sram_stuck_address=173",
       "+test=fixed"
     ],
     "timescale": "1ns/1ps"

@@ -125,9 +125,13 @@ run                     stimulus
                         scan.
 ``mbist``               A clean March C- (5120 operations), packets during BIST,
                         the status cleared by the next start, BIST during a run.
-``mbist_fault``         Bit 37 of macro 11 stuck at 1. The first failing address
-                        is checked against March C- computed in the testbench,
-                        and ``rst_n`` alone must keep the status.
+``mbist_fault``         Bit 37 of word 173 stuck at 0 in bank 1 of every tile
+                        (macros 1, 3 and so on to 15). The faulted macros are
+                        found at the ports in both banks and must be the ones
+                        that ``sram_stuck_inst`` names. The fail flag of every
+                        macro, and the first failing address of each faulted
+                        one against March C- computed in the testbench, are
+                        then checked, and ``rst_n`` alone must keep the status.
 ``fixed``               The standard program written by UPROG_WRITE, fixed edges
                         with garbage neighbours, and the adder corners.
 ======================  ==========================================================
@@ -157,9 +161,10 @@ Coverage and mutants
 --------------------
 
 Every figure below comes from a ``signoff run`` with ``-j 2`` on the current
-RTL. The testbenches of the tile run and of the second cluster run include
-the checks described above. The mutant draw is the command's fixed draw, so
-the survivors of the two cluster runs can be compared.
+RTL. The testbenches of the tile run and of the last cluster run include the
+checks described above, and the second cluster run has all of them but the
+fault run over eight macros. The mutant draw is the command's fixed draw, so
+the survivors of the three cluster runs can be compared.
 
 .. list-table::
    :header-rows: 1
@@ -188,10 +193,23 @@ the survivors of the two cluster runs can be compared.
      - 98.4% (431 of 438)
      - 28 of 30 (93.3%)
      - 18 of 20 (90.0%)
+   * - ``signoff run signoff/cluster.toml -j 2 --only bench,coverage,mutants
+       --out build/verif_bist/cluster``
+     - 99.8% (885 of 887)
+     - 98.4% (431 of 438)
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95.0%)
 
-The bench check passed in both runs that include it (15 of 15 items at the
+The fault run of the last row faulted bit 37 at 1. It was then changed to a
+stuck-at-0 bit, so that the run's name fits in the command's 100 characters,
+and the bench alone was run again on it (``signoff run signoff/cluster.toml
+-j 2 --only bench --out build/verif_bist/bench_v0``, 16 of 16 items). Coverage
+and mutants were not run again for that change.
+
+The bench check passed in every run that includes it (15 of 15 items at the
 tile, 16 of 16 at the cluster), with ``FIGURE tile_latency_cycles`` 15 and
-``FIGURE updates_per_cycle`` 6.1502. The branches not reached are the
+``FIGURE updates_per_cycle`` 6.1502. The twelve cluster runs of the last run
+take 29.8 s of simulation together. The branches not reached are the
 test-mode arms of the reset selection in ``katla_tile`` (line 91) and
 ``katla_reset_sync`` (line 22), which no run drives, and five in
 ``katla_cfg`` (lines 198, 264, 265, 286 and 291): LOAD and READ with a count
@@ -203,12 +221,16 @@ The partial-row reads of ``halo_cut`` catch the tile mutant that writes half
 checks catch the two cluster survivors of the first cluster run, the same
 fault on half 9 of tile 7's north receiver (``rtl/katla_halo.sv:94``) and
 tile 2's north halo unit not cleared by reset (``rtl/katla_halo.sv:48``).
+The fault run over bank 1 of every tile catches the survivor of the second
+cluster run in which macro 1 never sets its fail flag or first failing address
+(``rtl/katla_mbist.sv:157``). That run fails because MBIST_STATUS reports
+macro 1 clear while its stuck bit shows at the ports.
 
 Remaining survivors
 -------------------
 
-A mutant that no legal stimulus can show at the level's ports is argued from
-the rule that makes it equivalent. The rest are open misses.
+No legal stimulus can show any of the remaining survivors at the level's
+ports, and each is argued from the rule that makes it equivalent.
 
 .. list-table::
    :header-rows: 1
@@ -255,11 +277,3 @@ the rule that makes it equivalent. The rest are open misses.
        the adder or the packing register. Its result words are not written
        back, because the bank writes at the sequencer's write-back offset
        and not on the tile's ``out_valid``.
-   * - ``rtl/katla_mbist.sv:157`` (cluster, macro 1)
-     - The fail flag and first failing address of macro 1 are never set.
-     - Open miss. Only a fault in macro 1 shows it. The one fault-injection
-       run (``mbist_fault``) names macro 11 in its ``plusargs`` in
-       ``designs/cluster.json``, the testbench cannot place a fault itself,
-       and the cluster already has the twelve runs allowed. The fault run
-       would have to name more macros, with the testbench expecting every
-       one of them.

@@ -1585,18 +1585,17 @@ module cluster_tb;
     @(negedge clk);
   endtask
 
-  // fail_macro -1 asks for a clean result, and the addresses of macros that did not
+  // fail_macros holds one bit per macro, and the addresses of macros that did not
   // fail are not judged
-  task automatic check_mbist_status(input bit done, input int fail_macro, input int fail_address, input string what);
-    logic expected_bit;
+  task automatic check_mbist_status(input bit done, input logic [15:0] fail_macros, input int fail_address, input string what);
     if (tap_out[0] !== done) error($sformatf("%s: MBIST_STATUS done is %0d, expected %0d", what, tap_out[0], done));
-    if (tap_out[1] !== (fail_macro >= 0)) error($sformatf("%s: MBIST_STATUS any-fail is %0d", what, tap_out[1]));
+    if (tap_out[1] !== (|fail_macros)) error($sformatf("%s: MBIST_STATUS any-fail is %0d", what, tap_out[1]));
     for (int m = 0; m < macro_count; m++) begin
-      expected_bit = (m == fail_macro);
-      if (tap_out[2 + 9 * m] !== expected_bit) error($sformatf("%s: MBIST_STATUS fail of macro %0d is %0d", what, m, tap_out[2 + 9 * m]));
+      if (tap_out[2 + 9 * m] !== fail_macros[m])
+        error($sformatf("%s: MBIST_STATUS fail of macro %0d is %0d, expected %0d", what, m, tap_out[2 + 9 * m], fail_macros[m]));
+      else if (fail_macros[m] && int'(tap_out[3 + 9 * m +: 8]) != fail_address)
+        error($sformatf("%s: MBIST_STATUS first failing address of macro %0d is %0d, expected %0d", what, m, tap_out[3 + 9 * m +: 8], fail_address));
     end
-    if (fail_macro >= 0 && int'(tap_out[3 + 9 * fail_macro +: 8]) != fail_address)
-      error($sformatf("%s: MBIST_STATUS first failing address of macro %0d is %0d, expected %0d", what, fail_macro, tap_out[3 + 9 * fail_macro +: 8], fail_address));
   endtask
 
   task automatic check_mbist_zero(input string what);
@@ -1713,8 +1712,9 @@ module cluster_tb;
     expect_quiet("tap");
   endtask
 
-  // first failing address of March C- with one stuck bit, in the order of the run
-  function automatic int march_first_fail(input int bit_index, input bit value);
+  // first failing address of March C- with one stuck bit, in the order of the run,
+  // in every word or in word stuck_address alone
+  function automatic int march_first_fail(input int bit_index, input bit value, input int stuck_address);
     logic [63:0] memory [0:255];
     logic [63:0] mask;
     logic [63:0] background;
@@ -1729,7 +1729,7 @@ module cluster_tb;
           background = (pass == 0) ? 64'd0 : ((a % 2 == 0) ? {16{4'h5}} : {16{4'hA}});
           if (element > 0) begin
             expected = (element == 2 || element == 4) ? ~background : background;
-            seen = (memory[a] & ~mask) | (value ? mask : 64'd0);
+            seen = (stuck_address < 0 || stuck_address == a) ? (memory[a] & ~mask) | (value ? mask : 64'd0) : memory[a];
             if (seen !== expected) return a;
           end
           if (element == 0 || element == 2 || element == 4) memory[a] = background;
@@ -1782,7 +1782,7 @@ module cluster_tb;
     tap_ir(IR_MBIST_STATUS);
     tap_dr(STATUS_LENGTH + 8, pattern);
     @(negedge clk);
-    check_mbist_status(1'b1, -1, 0, "clean BIST");
+    check_mbist_status(1'b1, 16'h0000, 0, "clean BIST");
     if (tap_out[STATUS_LENGTH +: 8] !== 8'h3D) error($sformatf("MBIST_STATUS is not 146 bits long: %h", tap_out[STATUS_LENGTH +: 8]));
 
     // packets work again and nothing was left over
@@ -1831,14 +1831,34 @@ module cluster_tb;
     expect_quiet("mbist");
   endtask
 
+  function automatic bit text_contains(input string text, input string part);
+    if (part.len() == 0) return 0;
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic string macro_list(input logic [15:0] macros);
+    string list;
+    list = "";
+    for (int m = 0; m < 16; m++) begin
+      if (macros[m]) list = {list, (list.len() > 0) ? " " : "", $sformatf("%0d", m)};
+    end
+    return (list.len() > 0) ? list : "none";
+  endfunction
+
   task automatic test_mbist_fault();
     string text;
     int stuck_bit;
     int stuck_value;
+    int stuck_address;
+    int probe_address;
     int expected_address;
-    int found_tile;
-    int found_bank;
+    logic [15:0] named;
+    logic [15:0] shown;
     int bank;
+    int first_bank;
     longint started;
     longint ended;
     logic [127:0] status;
@@ -1850,45 +1870,57 @@ module cluster_tb;
     stuck_value = 0;
     void'($value$plusargs("sram_stuck_bit=%d", stuck_bit));
     void'($value$plusargs("sram_stuck_value=%d", stuck_value));
-    expected_address = march_first_fail(stuck_bit, stuck_value[0]);
-    $display("stuck bit %0d at %0d in %s: March C- fails first at address %0d", stuck_bit, stuck_value, text, expected_address);
+    stuck_address = -1;
+    void'($value$plusargs("sram_stuck_address=%d", stuck_address));
+    probe_address = stuck_address < 0 ? 0 : stuck_address;
+    expected_address = march_first_fail(stuck_bit, stuck_value[0], stuck_address);
+    $display("stuck bit %0d at %0d in %s, word %0d: March C- fails first at address %0d", stuck_bit, stuck_value, text, stuck_address, expected_address);
 
-    // find the macro from the ports, where the stuck bit shows in one tile and bank
-    found_tile = -1;
-    found_bank = -1;
-    for (int pass = 0; pass < 2 && found_tile < 0; pass++) begin
-      get_status(status);
-      bank = int'(status[36]);
-      fill = stuck_value[0] ? 64'd0 : ~64'd0;
-      load_buffer.delete();
-      for (int w = 0; w < TILE_WORDS; w++) load_buffer.push_back(fill ^ 64'(w * 64'h0001_0001_0001_0001 & ~(64'd1 << stuck_bit)));
-      load_words(0, 1'b1, 0, TILE_WORDS / 2);
-      for (int t = 0; t < tile_count; t++) begin
-        read_words(t, 0, 1);
-        if (read_buffer.size() > 0 && read_buffer[0][stuck_bit] == stuck_value[0]) begin
-          if (found_tile >= 0) error("the stuck bit shows in more than one tile");
-          found_tile = t;
-          found_bank = bank;
-        end
-      end
-      if (found_tile < 0 && pass == 0) begin
+    // macros named by the text
+    // the SRAM model faults every instance whose path contains the text, and macro
+    // 2t + b is instance g_bank[t].g_macro[b]
+    named = '0;
+    for (int m = 0; m < macro_count; m++) begin
+      named[m] = text_contains($sformatf("cluster_tb.dut.g_bank[%0d].g_macro[%0d].u_sram.u_macro", m / 2, m % 2), text);
+    end
+
+    // macros where the stuck bit shows at the ports, current bank first, then the
+    // other bank after one step
+    shown = '0;
+    first_bank = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
         longint accepted;
         longint done_cycle;
         command(edge_header(0, 1'b1, 0, 0, 1'b1, 1'b1), ANS_ACK, "EDGE_WRITE all fixed");
         run_steps(1, accepted, done_cycle, 5000);
       end
+      get_status(status);
+      bank = int'(status[36]);
+      if (pass == 0) first_bank = bank;
+      else if (bank == first_bank) error("one step did not change the current bank");
+      fill = stuck_value[0] ? 64'd0 : ~64'd0;
+      load_buffer.delete();
+      for (int w = 0; w < TILE_WORDS; w++) load_buffer.push_back(fill ^ 64'(w * 64'h0001_0001_0001_0001 & ~(64'd1 << stuck_bit)));
+      load_words(0, 1'b1, 0, TILE_WORDS / 2);
+      for (int t = 0; t < tile_count; t++) begin
+        read_words(t, probe_address, 1);
+        if (read_buffer.size() > 0 && read_buffer[0][stuck_bit] == stuck_value[0]) shown[2 * t + bank] = 1'b1;
+      end
     end
-    if (found_tile < 0) begin
-      error("the stuck bit shows in no tile and bank");
+    $display("macros named by the text: %s", macro_list(named));
+    $display("macros where the stuck bit shows: %s", macro_list(shown));
+    if (shown == '0) begin
+      error("the stuck bit shows in no macro");
       return;
     end
-    $display("stuck bit found in tile %0d bank %0d: macro %0d", found_tile, found_bank, 2 * found_tile + found_bank);
+    if (shown !== named) error($sformatf("the stuck bit shows in macros %s, but the text names %s", macro_list(shown), macro_list(named)));
 
     tap_ir(IR_MBIST_START);
     @(negedge clk);
     wait_bist(started, ended, 20000);
     read_mbist_status(STATUS_LENGTH);
-    check_mbist_status(1'b1, 2 * found_tile + found_bank, expected_address, "BIST with a stuck bit");
+    check_mbist_status(1'b1, shown, expected_address, "BIST with stuck bits");
     first_status = tap_out;
 
     // rst_n alone leaves the captured status
@@ -2105,7 +2137,7 @@ module cluster_tb;
       stop_bist_and_watch($sformatf("rst_n %0d cycles from done", 240 * k));
       read_mbist_status(k == 0 ? 2 : STATUS_LENGTH);
       if (tap_out[1]) error($sformatf("rst_n %0d cycles from done: MBIST_STATUS done/fail %b", 240 * k, tap_out[1:0]));
-      if (k > 0) check_mbist_status(1'b1, -1, 0, "rst_n alone after the status was captured");
+      if (k > 0) check_mbist_status(1'b1, 16'h0000, 0, "rst_n alone after the status was captured");
       $display("rst_n %0d cycles from done: MBIST_STATUS done %0d", 240 * k, tap_out[0]);
     end
 

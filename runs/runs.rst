@@ -162,3 +162,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - 160 after 24 rounds
      - -
+   * - ``cluster-route-4``
+     - cluster
+     - GDS
+     - -585.9 (routed, no repair)
+     - -
+     - -
+     - 0
+     - 0 after 7 rounds
+     - -

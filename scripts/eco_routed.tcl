@@ -113,8 +113,8 @@ foreach inst $moved {
 }
 
 # A new cell beside an old pin can take that pin's access point, and the router then stops on a
-# net that was not touched (DRT-1231, seen on the tile). So the nets of every cell within 1 um of
-# a moved cell are routed again too. Cells are binned by 5 um squares to find their neighbours.
+# net that was not touched (DRT-1231, seen on the tile). So the nets of every cell in the same
+# row within 1 um of a moved cell are routed again too. Cells are binned by 5 um squares.
 set bin [expr {5 * [$block getDbUnitsPerMicron]}]
 set reach [$block getDbUnitsPerMicron]
 set bins {}
@@ -132,14 +132,14 @@ foreach inst $moved {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $reach}]
   set x1 [expr {[$box xMax] + $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
   for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
     for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
       if {![dict exists $bins "$x $y"]} continue
       foreach other [dict get $bins "$x $y"] {
         set b [$other getBBox]
-        if {[$b xMax] >= $x0 && [$b xMin] <= $x1 && [$b yMax] >= $y0 && [$b yMin] <= $y1} {
+        if {[$b xMax] >= $x0 && [$b xMin] <= $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} {
           dict set neighbours $other 1
         }
       }
@@ -154,7 +154,7 @@ foreach inst [dict keys $neighbours] {
 }
 
 set touched [lsort -unique $touched]
-puts "eco: [dict size $neighbours] cells within 1 um of a moved cell, $marked marker sources,\
+puts "eco: [dict size $neighbours] cells in a row within 1 um of a moved cell, $marked marker sources,\
   [llength $touched] nets routed again"
 
 # route the touched nets again

@@ -9,7 +9,7 @@
 set chains 12
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set middle [expr {[[$block getDieArea] yCenter]}]
 
@@ -98,16 +98,13 @@ for {set c 0} {$c < $chains} {incr c} {
     remove_unloaded $driver
   }
 
-  # The stitch takes the place of the port buffer, so scan_out gets a driver of its own again:
-  # an AND with scan_en, so that the port is 0 outside shift, as the RTL's tie, and known after
-  # reset, where the chain's last flop is not.
+  # The stitch takes the place of the port buffer, so scan_out gets one of its own again.
   set out_box [lindex [[lindex [$out_port getBPins] 0] getBoxes] 0]
-  set port_gate [odb::dbInst_create $block $gate_master scan_out_gate_$c]
-  $port_gate setLocation [$out_box xMin] [expr {[$core yMin]}]
-  $port_gate setPlacementStatus PLACED
-  [$port_gate findITerm Y] connect $out_net
-  [$port_gate findITerm A] connect $previous
-  [$port_gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set port_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$c]
+  $port_buffer setLocation [$out_box xMin] [expr {[$core yMin]}]
+  $port_buffer setPlacementStatus PLACED
+  [$port_buffer findITerm Y] connect $out_net
+  [$port_buffer findITerm A] connect $previous
 
   set length_a [llength [lindex $segments_a $c]]
   set length_b [llength [lindex $segments_b $c]]
@@ -119,6 +116,9 @@ for {set c 0} {$c < $chains} {incr c} {
   puts "scan: chain $c has $length_a + $length_b top flops"
 }
 close $order_file
+
+# scan_out held at 0 outside shift
+source scripts/scan_out_gate.tcl
 
 # new cells join the supplies
 global_connect

@@ -67,7 +67,7 @@ ECO = $(WORK)/results/asap7/tile/eco
 eco: final
 	rm -f $(ECO)/6_1_fill.odb
 	mkdir -p $(ECO) $(WORK)/reports/asap7/tile/eco $(WORK)/logs/asap7/tile/eco
-	ECO_SDC=$(TILE_SDC) ECO_PRE_TCL=flow/tile/clock_pins.tcl ECO_RESULTS=$(ECO) \
+	ECO_SDC=$(TILE_SDC) ECO_PRE_TCL=flow/tile/eco_setup.tcl ECO_RESULTS=$(ECO) \
 	  ECO_DRC_REPORT=$(WORK)/reports/asap7/tile/base/5_route_drc.rpt \
 	  ECO_REPORTS=$(WORK)/reports/asap7/tile/eco \
 	  $(ORFS) run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco

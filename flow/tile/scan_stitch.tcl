@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
-set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set clock [[$block findBTerm clk] getNet]
 
 # cells left driving nothing once a port is taken over, such as the ties on scan_out
@@ -174,16 +174,13 @@ for {set c 0} {$c < $chains} {incr c} {
   set out_x [expr {[$core xMax] - [$latch_master getWidth]}]
   set out_latch [lockup scan_out_lockup_$c $out_x [$out_pin yMin]]
 
-  # The stitch takes the place of the port buffer, so scan_out gets a driver of its own again:
-  # an AND with scan_en, so that the port is 0 outside shift, as the RTL's tie, and known after
-  # reset, where the chain's last flop and latch are not.
-  set port_gate [odb::dbInst_create $block $gate_master scan_out_gate_$c]
-  $port_gate setLocation [expr {$out_x - [$gate_master getWidth]}] [$out_pin yMin]
-  $port_gate setPlacementStatus PLACED
-  [$port_gate findITerm Y] connect $out_net
+  # The stitch takes the place of the port buffer, so scan_out gets one of its own again.
+  set port_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$c]
+  $port_buffer setLocation [expr {$out_x - [$buffer_master getWidth]}] [$out_pin yMin]
+  $port_buffer setPlacementStatus PLACED
+  [$port_buffer findITerm Y] connect $out_net
   set out_net [output_net $out_latch Q]
-  [$port_gate findITerm A] connect $out_net
-  [$port_gate findITerm B] connect [port_net scan_en]
+  [$port_buffer findITerm A] connect $out_net
   [$out_latch findITerm D] connect $previous
   puts $order_file "  latch scan_out_lockup_$c"
   puts $order_file "end"
@@ -212,6 +209,9 @@ foreach inst [$block getInsts] {
   incr enables
 }
 puts "scan: $count flops in $chains chains, $enables enable pins on scan_en"
+
+# scan_out held at 0 outside shift
+source scripts/scan_out_gate.tcl
 
 # repair and stitching add cells after the grid was connected
 global_connect

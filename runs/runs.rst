@@ -171,3 +171,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0 after 7 rounds
      - -
+   * - ``tile-signoff-3``
+     - tile, depth 8
+     - sign-off (FAIL: electrical, exceptions)
+     - met (0.0 reported)
+     - 0
+     - +3.4
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4,000.4

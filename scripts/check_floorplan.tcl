@@ -114,6 +114,20 @@ proc scan_loads {net} {
   return $found
 }
 
+# ports reached from a net through buffers and the AND that holds scan_out at 0 outside shift
+proc output_ports {net} {
+  if {$net eq "NULL"} { return {} }
+  set ports [lmap b [$net getBTerms] { $b getName }]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master] || ([regexp {^AND2} $master] && [[$iterm getMTerm] getName] eq "A")} {
+      lappend ports {*}[output_ports [[[$iterm getInst] findITerm Y] getNet]]
+    }
+  }
+  return $ports
+}
+
 set lengths {}
 for {set c 0} {$c < $chains} {incr c} {
   set bterm [$block findBTerm "scan_in\[$c\]"]
@@ -135,20 +149,7 @@ for {set c 0} {$c < $chains} {incr c} {
     incr length
   }
   if {[llength $loads] != 1} { fail "chain $c breaks after $length flops, at [$inst getName]"; continue }
-  set out [[$inst findITerm Q] getNet]
-  set ports {}
-  if {$out ne "NULL"} {
-    set ports [lmap b [$out getBTerms] { $b getName }]
-    foreach iterm [$out getITerms] {
-      set driver [$iterm getInst]
-      # through a port buffer, or the AND that holds scan_out at 0 outside shift (its A pin)
-      set driver_master [[$driver getMaster] getName]
-      if {![$iterm isOutputSignal] && ([regexp {^(BUF|HB)} $driver_master]
-          || ([regexp {^AND2} $driver_master] && [[$iterm getMTerm] getName] eq "A"))} {
-        lappend ports {*}[lmap b [[[$driver findITerm Y] getNet] getBTerms] { $b getName }]
-      }
-    }
-  }
+  set ports [output_ports [[$inst findITerm Q] getNet]]
   if {"scan_out\[$c\]" ni $ports} {
     fail "chain $c does not leave its lockup latch on scan_out\[$c\]"
   }

@@ -17,10 +17,10 @@ name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_tile[0].u_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after global placement; the RTL ties scan_out low"
+reason = "scan chains are stitched by the flow after global placement: the RTL ties scan_out low and feeds tile 0 from scan_in, which the stitch moves behind top segment A"
 
 [files]
 synth = "build/cluster/results/asap7/cluster/base/1_2_yosys.v"
@@ -42,3 +42,33 @@ sdc = ["constraints/cluster/capture.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/cluster/bist.sdc"]
+
+# clock domain crossings, as the specification's table of where clk and tck meet
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_tap.test_mode"]
+reason = "MBIST done (clk to tck) and test mode (tck to clk) are levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail", "u_mbist.fail_address"]
+to = ["u_tap.status_q"]
+reason = "the MBIST results are held once done rises and are copied into the status register on the rising edge of the synchronized done"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first", "u_reset_sync.second"]
+reason = "rst_n asserts asynchronously and is released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["reset_stage1_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset synchronizer is bypassed and the tester drives rst_n as a data input of the reset pipeline, between scan loads"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP, the test-mode register and its synchronizer together; at its release every register it clears already has its reset value at its input, and the TAP stays in Test-Logic-Reset with tap_tms high"

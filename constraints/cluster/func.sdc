@@ -68,10 +68,7 @@ set_output_delay {*}$clk_outside -min 0 $halo_outputs
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # scan_in is static outside shift mode, so it has no hold check
 set_false_path -hold -from [get_ports {scan_in[*]}]
-# scan_out is held at 0 by its AND with scan_en outside shift mode, so it keeps the data
-# budget with no path behind it
-set_output_delay {*}$clk_outside -max 625 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
+# scan_out is held at 0 by its AND with scan_en outside shift mode, so it has no path here
 
 # test access port
 set tck_outside [at_mean_arrival tck]

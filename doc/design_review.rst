@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and later by a second reading of the plan. Each
-finding below was worked as a concrete case, and the plan was changed where
-the case held. The last column names the test or run that covers the case;
+Each finding of the design review, and each later finding of the project's
+own (S and P rows), was worked as a concrete case, and the plan was changed
+where the case held. The last column names the test or run that covers the case;
 its status is kept in the README's results table and in the pending lists.
 
 .. list-table::
@@ -44,8 +43,9 @@ its status is kept in the README's results table and in the pending lists.
        fault run uses it with one stuck bit.
      - every bench run; cluster bench runs ``mbist`` and ``mbist_fault``;
        ``make check-bist`` (the cluster netlist with all eight tile netlists in
-       Icarus, clean and with one stuck bit in word 90 of macro 12), run so far
-       on the placed cluster's netlist
+       Icarus, clean and with one stuck bit in word 90 of macro 12), pass on
+       the routed cluster's netlist with the routed tile's netlist
+       (``cluster-signoff-1``)
    * - R4
      - A start toggle lets ``trst_n`` alone or ``rst_n`` alone start March
        C- mid-sweep, and ``rst_n`` clears the results while the
@@ -102,7 +102,8 @@ its status is kept in the README's results table and in the pending lists.
      - The north band holds the halo_n edge registers.
      - ``scripts/check_cluster_floorplan.tcl`` (``make check-cluster-floorplan``), which
        finds the 144 halo_n edge registers (the 136 of the finding plus the receive
-       valid and first bits) from the ports and fails if one lies outside the north band
+       valid and first bits) from the ports and fails if one lies outside the north band;
+       pass on the routed cluster (``cluster-signoff-1``)
    * - S1
      - A read-back sent after a RUN waits for the run to end with
        ``fab_rx_ready`` low. If a neighbour is reset the run waits forever

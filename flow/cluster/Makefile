@@ -96,8 +96,10 @@ place-timing:
 	done
 
 # placed cluster for the documents
+# cells by unit, from the placed database or another (IMAGE_STAGE=6_final)
+IMAGE_STAGE ?= 3_place
 image:
-	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_BOXES=$(WORK)/image_boxes.txt \
+	IMAGE_ODB=$(RESULTS)/$(IMAGE_STAGE).odb IMAGE_BOXES=$(WORK)/image_boxes.txt \
 	  openroad -no_splash -no_init -threads 1 -exit flow/cluster/image.tcl
 	IMAGE_BOXES=$(WORK)/image_boxes.txt IMAGE_PNG=doc/images/cluster_placed.png \
 	  $(PYTHON_EXE) flow/cluster/image.py

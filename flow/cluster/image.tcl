@@ -15,7 +15,7 @@ puts $out [box_line die [$block getDieArea]]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[string match TAPCELL* $master]} continue
+  if {[string match TAPCELL* $master] || [regexp {^(FILLER|DECAP)} $master]} continue
   switch -regexp -- $name {
     {(place|wire|rebuffer|split|load_slew|input|output|clone)\d+$} { set kind repeater }
     {^g_tile} { set kind tile }

@@ -12,41 +12,52 @@ TAP. The chip carries 48 copies of the cluster.
 
 ![routed tile](doc/images/tile_routed.png)
 
-The routed tile (run `tile-route-2`, window depth 8), with cells coloured by
+The routed tile (run `tile-signoff-3`, window depth 8), with cells coloured by
 unit: the four elements in the middle and east, the halo units in the west
-third. The placed cluster, with tiles and macros as boxes and the top's cells coloured by unit, is in `doc/images/cluster_placed.png` (the placement of run `cluster-cts-1`).
+third. The placed cluster, with tiles and macros as boxes and the top's cells coloured by unit, is in `doc/images/cluster_placed.png` (the routed database of run `cluster-route-4`, fill left out).
 
-**Status: not signed off.** The tile's sign-off (`tile-signoff-2`) says SIGNOFF OPEN: 26 checks pass, and the RTL check finds 925 registers that it cannot match, because synthesis merged registers that they depend on. The cluster has been placed, given its clock tree and globally routed with no overflow, but its detailed route stalled at 160 markers on the tiles' edges, where the channel straps ended beside the tiles' pins (`cluster-route-3`). The grid now stops those straps 1 um short of the tiles, and the cluster's sign-off, flat timing and the checks on its final netlist have not run. RTL freeze has not
-been declared, because the tile's RTL check calls for an RTL change (below).
-Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** Both levels have been routed to GDS and through
+a full sign-off run in every mode. The tile (`tile-signoff-3`) passes 25
+checks, the RTL check among them after the window-group fix, and fails
+`electrical` and `exceptions` on the new scan_out gate, which the gate script
+and the SDC now mend; the ECO database that carries the mend had not been
+signed off at the end of the session. The cluster's first sign-off
+(`cluster-signoff-1`, on its routed database before the ECO stage) fails
+slack, electrical, rtl, equiv, crossings and sdc, as listed below and in
+`signoff/pending`. Its ECO stage was still routing. RTL freeze is not
+declared: the cluster's RTL check finds register arrays whose names the
+netlist does not keep, and the crossing check finds the MBIST start decoded
+from the instruction register ahead of its synchronizer. Both need an RTL
+change and a new cluster synthesis.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | sustained updates per cycle | at least 6.0 | 6.15 | signoff `bench`, cluster run `workload` |
-| tile latency, input to output register | at most 16 cycles | 15 | signoff `bench`, `tile-signoff-2` |
+| tile latency, input to output register | at most 16 cycles | 15 | signoff `bench`, `tile-signoff-3` |
 | bank loop, read address to macro write | at most 26 cycles | 22 (asserted in `katla_bank`) | signoff `bench`, cluster bench |
-| tile cells | planned 26,000, ceiling 52,000 | 26,166 synthesized, 24,371 logic cells routed | `tile-window-depth`, `tile-signoff-2` |
-| top cells | planned 18,000, ceiling 36,000 | 25,020 synthesized, 29,801 after the tree | `cluster-synth-1`, `cluster-cts-1` |
-| tile utilization | 60% | 62.7% routed | `tile-signoff-2` |
-| tile outline | 1.4 wide for 1 tall | core 94.88 by 67.77 um (1.400) | own floorplan check |
+| tile cells | planned 26,000, ceiling 52,000 | 26,146 synthesized, 24,349 logic cells routed | `tile-signoff-3` |
+| top cells | planned 18,000, ceiling 36,000 | 25,020 synthesized, 29,601 routed | `cluster-synth-1`, `cluster-signoff-1` |
+| tile utilization | 60% | 62.6% routed | `tile-signoff-3` |
+| tile outline | 1.4 wide for 1 tall | core 94.88 by 67.77 um (1.400), held since `tile-route-2` | own floorplan check |
 | cluster outline | two rows of four, channels at most 12 um | 448.0 by 243.6 um, widest channel 12.000 um | own cluster floorplan check |
-| tile sign-off slack, func, shift, capture at SS and FF | 0 | setup met in every mode, hold +2.0 ps (FF) | `tile-signoff-2` |
-| cluster sign-off slack, four modes | 0 | not run: the cluster is in detailed routing | - |
-| cluster global route | no overflow | 0 overflow, 627,904 um | `cluster-route-1` |
-| tile DRC, LVS, routing markers | clean | pass, 0 markers | `tile-signoff-2` |
-| tile clock | slew within sign-off's bar | skew 38.1 ps, port skew 21.2 ps, clock-pin slew 18.1 ps | `tile-signoff-2` |
-| tile port registers (own check) | spread at most 62.5 ps | 34.8 ps slow, 25.3 typical, 19.8 fast | `own-checks-1` |
-| SLVT share | at most 35% of cells | tile 26.8% routed, cluster 12.2% placed | `own-checks-1`, `cluster-place-1` |
-| scan chains | 12, lengths within 2% | tile 386 to 387 flops; cluster 3,483 to 3,493 (0.29%), placed | `own-checks-1` |
-| scan shift simulation | every chain | tile final netlist pass; cluster not run on a final netlist | `own-checks-1` |
-| memory BIST simulation | clean and faulty, every macro | pass on the cluster netlist after the tree (not yet the routed one) | `own-checks-1` |
-| four-state reset simulation | no control output unknown | tile final netlist: 12 `scan_out` unknown (listed) | `own-checks-1` |
-| tile power at the sweep | - | 9.83 mW | `tile-signoff-2` |
-| static IR drop, tile | 0.3% | 0.101% | `tile-signoff-2` |
-| static IR drop, cluster | 2.1% | not run at sign-off; floorplan estimate 1.9% VDD, 3.4% VSS at the tiles with 48 mW a tile | `cluster-ir-floorplan` |
-| mutants caught | 26 of 30, 14 of 20 | tile 29 and 19, cluster 26 and 18 | signoff `mutants` |
+| tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode, hold +3.4 ps (FF) | `tile-signoff-3` |
+| cluster sign-off slack, four modes | 0 | setup -585.7 ps, hold -194.2 ps (before the ECO stage) | `cluster-signoff-1` |
+| routing | no overflow, clean | tile 0 markers; cluster 0 overflow, 0 markers after 7 rounds | `tile-signoff-3`, `cluster-route-4` |
+| DRC and LVS | clean | tile pass; cluster LVS pass, DRC CLUSTER_DRC | `tile-signoff-3`, `cluster-signoff-1` |
+| tile clock | slew within sign-off's bar | skew 34.8 ps, port skew 21.1 ps, clock-pin slew 18.5 ps | `tile-signoff-3` |
+| tile port registers (own check) | spread at most 62.5 ps | pass at every corner and mode | `tile-signoff-3` (own checks) |
+| SLVT share | at most 35% of cells | tile 26.8%, cluster 10.9%, routed | own checks |
+| scan chains | 12, lengths within 2% | tile 385 to 386 flops; cluster 3,476 to 3,486 (0.29%), routed | own checks |
+| scan shift simulation | every chain | pass on the routed tile and the routed cluster | own checks |
+| memory BIST simulation | clean and faulty, every macro | pass on the routed cluster's netlist (R3, R4) | own checks |
+| four-state reset simulation | no control output unknown | tile pass (19 outputs); cluster before its ECO: 12 `scan_out` unknown (listed) | own checks |
+| power at the sweep | - | tile 9.79 mW, cluster CLUSTER_POWER | `tile-signoff-3`, `cluster-signoff-1` |
+| static IR drop | tile 0.3%, cluster 2.1% | tile 0.095%, cluster CLUSTER_IR | `tile-signoff-3`, `cluster-signoff-1` |
+| IR drop at 1.25 times the power (own check) | 3.0% | IR_MARGIN | own checks |
+| flat timing across the hierarchy (own check) | 0 | FLAT_RESULT | own checks |
+| mutants caught | 26 of 30, 14 of 20 | tile 29 and 20, cluster 28 and 19 | signoff `mutants` (doc/verification.rst) |
 | coverage, lines and branches | 90% | tile 100% and 99.1%, cluster 99.8% and 98.4% | signoff `coverage` |
 
 Figures that involve the macros rest on the platform's `fakeram_256x64`
@@ -84,15 +95,19 @@ seen to fail on (`make test-own-checks`):
 | check | script or target | last result |
 | --- | --- | --- |
 | tile floorplan, utilization and scan rules | `scripts/check_floorplan.tcl` | pass on the routed tile |
-| cluster floorplan, bands, halo registers (R9), ports, chains and lengths | `make check-cluster-floorplan` | pass on the placed cluster |
-| scan chain definition for hand-off | `make scan-chain-def` (`doc/scan_chains.rst`) | written from the placed cluster |
-| scan shift through every chain | `make check-scan` | tile final netlist pass; cluster not run on a final netlist |
-| four-state reset simulation (Icarus) | `make check-reset`, `scripts/sim_reset_4state.sh` | RTL and synthesized netlists pass; final tile netlist fails on `scan_out` |
-| MBIST on the cluster netlist, clean and with a fault (R3, R4) | `make check-bist` | pass on the cluster netlist after the tree |
-| flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | not run on final netlists |
-| SLVT share at each level | `scripts/check_slvt.tcl` | tile 26.8% |
-| clock insertion and skew at the port registers | `check-clocks` of each level's flow | tile pass at every corner and mode |
-| static drop at 1.25 times the sweep power (R7) | `scripts/check_ir_margin.py` | not run (no cluster sign-off yet) |
+| cluster floorplan, bands, halo registers (R9), ports, chains and lengths | `make check-cluster-floorplan` | pass on the routed cluster |
+| scan chain definition for hand-off | `make scan-chain-def` (`doc/scan_chains.rst`) | written from the routed cluster |
+| scan shift through every chain | `make check-scan` | pass on the routed tile and cluster netlists |
+| four-state reset simulation (Icarus) | `make check-reset`, `scripts/sim_reset_4state.sh` | tile routed netlist pass; cluster routed netlist before its ECO fails on `scan_out` |
+| MBIST on the cluster netlist, clean and with a fault (R3, R4) | `make check-bist` | pass on the routed cluster's netlist |
+| flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | FLAT_RESULT |
+| SLVT share at each level | `scripts/check_slvt.tcl` | tile 26.8%, cluster 10.9% |
+| clock insertion and skew at the port registers | `check-clocks` of each level's flow | tile pass at every corner and mode; cluster not run (no views of its routed database yet) |
+| static drop at 1.25 times the sweep power (R7) | `scripts/check_ir_margin.py` | IR_MARGIN |
+
+These results are from the routed databases of `tile-signoff-3` and
+`cluster-route-4`, before the ECO stage of either level; `runs/own-checks-2.rst`
+lists the commands and their last lines.
 
 No SDC limits the slew on clock paths (`set_max_transition -clock_path`), so
 there is no own clock-slew script; sign-off's `clocks` check measures the

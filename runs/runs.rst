@@ -180,3 +180,21 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0 (DRC and LVS pass)
      - 4,000.4
+   * - ``own-checks-2``
+     - tile, cluster
+     - own checks on the routed databases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``cluster-signoff-1``
+     - cluster
+     - sign-off (FAIL, before the ECO stage)
+     - -585.7
+     - -52,530
+     - -194.2
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4,171.5 (top cells)

@@ -20,15 +20,18 @@ third. The placed cluster, with tiles and macros as boxes and the top's cells co
 a full sign-off run in every mode. The tile (`tile-signoff-3`) passes 25
 checks, the RTL check among them after the window-group fix, and fails
 `electrical` and `exceptions` on the new scan_out gate, which the gate script
-and the SDC now mend; the ECO database that carries the mend had not been
-signed off at the end of the session. The cluster's first sign-off
-(`cluster-signoff-1`, on its routed database before the ECO stage) fails
-slack, electrical, rtl, equiv, crossings and sdc, as listed below and in
-`signoff/pending`. Its ECO stage was still routing. RTL freeze is not
-declared: the cluster's RTL check finds register arrays whose names the
-netlist does not keep, and the crossing check finds the MBIST start decoded
-from the instruction register ahead of its synchronizer. Both need an RTL
-change and a new cluster synthesis.
+and the SDC now mend in its ECO stage; that ECO database had not been signed
+off at the end of the session. The cluster's first sign-off
+(`cluster-signoff-1`, on its routed database before the ECO stage) passes 22
+checks, DRC, LVS, grid, power and IR drop among them, and fails slack and
+electrical (long unrepaired routes, which the ECO stage repairs), rtl,
+equiv, crossings, sdc and levels. Equiv and sdc pass with the configuration
+and SDC changed since, and crossings keeps one item. Its ECO stage was still
+routing. RTL freeze is not declared: the cluster's RTL check finds register
+arrays whose names the netlist does not keep, and the crossing check finds
+the MBIST start decoded from the instruction register ahead of its
+synchronizer. Both need an RTL change and a new cluster synthesis. Every
+miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -45,7 +48,7 @@ change and a new cluster synthesis.
 | tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode, hold +3.4 ps (FF) | `tile-signoff-3` |
 | cluster sign-off slack, four modes | 0 | setup -585.7 ps, hold -194.2 ps (before the ECO stage) | `cluster-signoff-1` |
 | routing | no overflow, clean | tile 0 markers; cluster 0 overflow, 0 markers after 7 rounds | `tile-signoff-3`, `cluster-route-4` |
-| DRC and LVS | clean | tile pass; cluster LVS pass, DRC CLUSTER_DRC | `tile-signoff-3`, `cluster-signoff-1` |
+| DRC and LVS | clean | tile pass; cluster LVS pass, DRC pass on 225 of the die's 1,125 windows | `tile-signoff-3`, `cluster-signoff-1` |
 | tile clock | slew within sign-off's bar | skew 34.8 ps, port skew 21.1 ps, clock-pin slew 18.5 ps | `tile-signoff-3` |
 | tile port registers (own check) | spread at most 62.5 ps | pass at every corner and mode | `tile-signoff-3` (own checks) |
 | SLVT share | at most 35% of cells | tile 26.8%, cluster 10.9%, routed | own checks |
@@ -53,10 +56,10 @@ change and a new cluster synthesis.
 | scan shift simulation | every chain | pass on the routed tile and the routed cluster | own checks |
 | memory BIST simulation | clean and faulty, every macro | pass on the routed cluster's netlist (R3, R4) | own checks |
 | four-state reset simulation | no control output unknown | tile pass (19 outputs); cluster before its ECO: 12 `scan_out` unknown (listed) | own checks |
-| power at the sweep | - | tile 9.79 mW, cluster CLUSTER_POWER | `tile-signoff-3`, `cluster-signoff-1` |
-| static IR drop | tile 0.3%, cluster 2.1% | tile 0.095%, cluster CLUSTER_IR | `tile-signoff-3`, `cluster-signoff-1` |
-| IR drop at 1.25 times the power (own check) | 3.0% | IR_MARGIN | own checks |
-| flat timing across the hierarchy (own check) | 0 | FLAT_RESULT | own checks |
+| power at the sweep | - | tile 9.79 mW, cluster 190.9 mW (178.9 mW in the macros) | `tile-signoff-3`, `cluster-signoff-1` |
+| static IR drop | tile 0.3%, cluster 2.1% | tile 0.095%, cluster 0.795% | `tile-signoff-3`, `cluster-signoff-1` |
+| IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.095% + 0.795%) = 1.112%, pass | own checks |
+| flat timing across the hierarchy (own check) | 0 | running at the end of the session | own checks |
 | mutants caught | 26 of 30, 14 of 20 | tile 29 and 20, cluster 28 and 19 | signoff `mutants` (doc/verification.rst) |
 | coverage, lines and branches | 90% | tile 100% and 99.1%, cluster 99.8% and 98.4% | signoff `coverage` |
 
@@ -100,10 +103,10 @@ seen to fail on (`make test-own-checks`):
 | scan shift through every chain | `make check-scan` | pass on the routed tile and cluster netlists |
 | four-state reset simulation (Icarus) | `make check-reset`, `scripts/sim_reset_4state.sh` | tile routed netlist pass; cluster routed netlist before its ECO fails on `scan_out` |
 | MBIST on the cluster netlist, clean and with a fault (R3, R4) | `make check-bist` | pass on the routed cluster's netlist |
-| flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | FLAT_RESULT |
+| flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | running on the routed databases at the end of the session |
 | SLVT share at each level | `scripts/check_slvt.tcl` | tile 26.8%, cluster 10.9% |
 | clock insertion and skew at the port registers | `check-clocks` of each level's flow | tile pass at every corner and mode; cluster not run (no views of its routed database yet) |
-| static drop at 1.25 times the sweep power (R7) | `scripts/check_ir_margin.py` | IR_MARGIN |
+| static drop at 1.25 times the sweep power (R7) | `scripts/check_ir_margin.py` | 1.25 x (0.095% + 0.795%) = 1.112%, pass |
 
 These results are from the routed databases of `tile-signoff-3` and
 `cluster-route-4`, before the ECO stage of either level; `runs/own-checks-2.rst`

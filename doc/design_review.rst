@@ -83,9 +83,10 @@ its status is kept in the README's results table and in the pending lists.
        under every bump with spread sources; IR drop on the floorplan before
        placement is judged; budget split 2.1% cluster and 0.3% tile.
      - IR drop on the cluster floorplan (runs record
-       ``cluster-ir-floorplan``); sign-off ``ir`` at the tile (0.101% in
-       ``tile-signoff-2``) and at the cluster; ``scripts/check_ir_margin.py``
-       for the sum at 1.25 times the power
+       ``cluster-ir-floorplan``); sign-off ``ir`` at the tile (0.095% in
+       ``tile-signoff-3``) and at the cluster (0.795% in
+       ``cluster-signoff-1``); ``scripts/check_ir_margin.py`` for the sum at
+       1.25 times the power (1.112% against 3.0%, pass)
    * - R8
      - The tile's ``scan_out`` leaves a latch that opens on the falling
        edge, about 5.1 ns into a 10 ns shift period, against a 50% budget.
@@ -93,8 +94,8 @@ its status is kept in the README's results table and in the pending lists.
      - The tile budgets ``scan_out`` at 40% and ``scan_in`` at 60% of the
        shift period.
      - tile shift-mode constraints; ``make check-flat-timing`` reports the
-       chain hops between tiles in shift mode (run so far on a placed
-       stand-in of the cluster only)
+       chain hops between tiles in shift mode (run on the routed databases of
+       ``cluster-signoff-1``; see that record)
    * - R9
      - With one south band the upper tiles' north edges lie within 2 um of
        the cluster edge, with no room for 136 halo_n registers.

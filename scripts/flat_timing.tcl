@@ -131,15 +131,27 @@ set pattern {There (?:is|are) (\d+) unconstrained endpoints?}
 if {[string trim $text] ne "" && ![regexp $pattern $text -> unconstrained]} {
   fail "unconstrained endpoint report not understood, see $reports/unconstrained.rpt"
 }
+# check_setup also lists endpoints that only a set_max_delay from an unclocked port bounds (the
+# scan_in and rst_n paths outside shift); an endpoint with a timed path is not counted
+set bounded 0
+foreach line [split $text \n] {
+  if {![regexp {^  (\S+)$} $line -> name]} continue
+  set objects [get_pins -quiet $name]
+  if {![llength $objects]} { set objects [get_ports -quiet $name] }
+  if {![llength $objects]} { fail "unconstrained endpoint $name not found" }
+  if {[llength [find_timing_paths -to $objects -path_delay max]]} { incr bounded }
+}
+set unconstrained [expr {$unconstrained - $bounded}]
 if {$unconstrained} { set failed 1 }
-lappend figures "$unconstrained unconstrained"
+lappend figures "$unconstrained unconstrained ($bounded more bounded by a maximum delay only)"
 
 # chain hops in shift
 # Paths through a tile's scan_in start in the top segment or in the scan_out latch of the tile
 # before; paths through a tile's scan_out that end outside every tile enter the top segment.
 # A hop into a scan_in latch that is already open borrows time and reads a setup slack of 0;
 # the borrowed time is charged to the path behind the latch, and only a hop that arrives
-# after the latch closes reads negative.
+# after the latch closes reads negative. Hops start at registers: a tile's scan_out also passes
+# scan_en through its gate, whose paths start at the port and keep the port's budget.
 if {$mode eq "shift"} {
   set scan_inputs {}
   set scan_outputs {}
@@ -158,14 +170,14 @@ if {$mode eq "shift"} {
 
   set hops {}
   foreach side {max min} {
-    set paths [find_timing_paths -through $scan_inputs -path_delay $side -group_path_count 10000 \
-      -endpoint_path_count 1]
+    set paths [find_timing_paths -from [all_registers] -through $scan_inputs -path_delay $side \
+      -group_path_count 10000 -endpoint_path_count 1]
     foreach path $paths {
       set kind [expr {[in_tile [get_property $path startpoint]] ? "tile_to_tile" : "top_to_tile"}]
       dict lappend hops $kind,$side [get_property $path slack]
     }
-    set paths [find_timing_paths -through $scan_outputs -path_delay $side -group_path_count 10000 \
-      -endpoint_path_count 1]
+    set paths [find_timing_paths -from [all_registers] -through $scan_outputs -path_delay $side \
+      -group_path_count 10000 -endpoint_path_count 1]
     foreach path $paths {
       if {[in_tile [get_property $path endpoint]]} continue
       dict lappend hops tile_to_top,$side [get_property $path slack]

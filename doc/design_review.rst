@@ -94,8 +94,9 @@ its status is kept in the README's results table and in the pending lists.
      - The tile budgets ``scan_out`` at 40% and ``scan_in`` at 60% of the
        shift period.
      - tile shift-mode constraints; ``make check-flat-timing`` reports the
-       chain hops between tiles in shift mode (run on the routed databases of
-       ``cluster-signoff-1``; see that record)
+       chain hops between tiles in shift mode: on the routed databases all 84
+       tile-to-tile hops and the 24 top hops meet setup and hold at both
+       corners (``cluster-signoff-1``)
    * - R9
      - With one south band the upper tiles' north edges lie within 2 um of
        the cluster edge, with no room for 136 halo_n registers.

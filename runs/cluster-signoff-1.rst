@@ -68,5 +68,22 @@ Causes and what was done:
 * Levels follows the tile's own verdict (FAIL in ``tile-signoff-3``).
 
 The own checks that follow the sign-off gave: IR drop at 1.25 times the
-power, 1.25 x (0.095% + 0.795%) = 1.112% against 3.0%, pass. Flat timing was
-still running at the end of the session.
+power, 1.25 x (0.095% + 0.795%) = 1.112% against 3.0%, pass. Flat timing over both
+routed netlists and the eight tile copies' parasitics (``make
+check-flat-timing``, from this run's and ``tile-signoff-3``'s layouts) fails
+in every mode on the same unrepaired paths, and passes the chain hops of
+finding R8. After the hop search was made to start at registers (every
+hop's worst path had started at ``scan_en`` through the new gate), shift
+mode gave::
+
+  flat_timing shift slow: hops tile to tile 84 paths, setup 0.0 hold 5100.5 ps
+  flat_timing shift slow: hops top to tile 12 paths, setup 4529.7 hold 176.1 ps
+  flat_timing shift slow: hops tile to top 12 paths, setup 4569.4 hold 5100.4 ps
+  flat_timing shift fast: hops top to tile 12 paths, setup 4748.4 hold 69.7 ps
+
+A setup slack of 0.0 is a hop into a lockup latch that is already open,
+which borrows time. Outside shift the run reads setup -585.7 ps (slow) and
+-111.0 ps (fast) and hold -194.2 and -168.5 ps, as sign-off does, and 12
+unconstrained endpoints in capture and bist, the ungated ``scan_out`` ports
+of this database; 12 or 13 more endpoints, bounded only by a maximum delay
+from ``scan_in`` or ``rst_n``, are counted apart.

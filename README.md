@@ -59,7 +59,7 @@ miss stands in `signoff/pending` with its figure.
 | power at the sweep | - | tile 9.79 mW, cluster 190.9 mW (178.9 mW in the macros) | `tile-signoff-3`, `cluster-signoff-1` |
 | static IR drop | tile 0.3%, cluster 2.1% | tile 0.095%, cluster 0.795% | `tile-signoff-3`, `cluster-signoff-1` |
 | IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.095% + 0.795%) = 1.112%, pass | own checks |
-| flat timing across the hierarchy (own check) | 0 | running at the end of the session | own checks |
+| flat timing across the hierarchy (own check) | 0 | chain hops (R8) met in shift; fails on the unrepaired paths of the routed cluster, as sign-off | `cluster-signoff-1` |
 | mutants caught | 26 of 30, 14 of 20 | tile 29 and 20, cluster 28 and 19 | signoff `mutants` (doc/verification.rst) |
 | coverage, lines and branches | 90% | tile 100% and 99.1%, cluster 99.8% and 98.4% | signoff `coverage` |
 
@@ -103,7 +103,7 @@ seen to fail on (`make test-own-checks`):
 | scan shift through every chain | `make check-scan` | pass on the routed tile and cluster netlists |
 | four-state reset simulation (Icarus) | `make check-reset`, `scripts/sim_reset_4state.sh` | tile routed netlist pass; cluster routed netlist before its ECO fails on `scan_out` |
 | MBIST on the cluster netlist, clean and with a fault (R3, R4) | `make check-bist` | pass on the routed cluster's netlist |
-| flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | running on the routed databases at the end of the session |
+| flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | 84 tile-to-tile and 24 top hops met at both corners; fails elsewhere on the cluster's unrepaired paths |
 | SLVT share at each level | `scripts/check_slvt.tcl` | tile 26.8%, cluster 10.9% |
 | clock insertion and skew at the port registers | `check-clocks` of each level's flow | tile pass at every corner and mode; cluster not run (no views of its routed database yet) |
 | static drop at 1.25 times the sweep power (R7) | `scripts/check_ir_margin.py` | 1.25 x (0.095% + 0.795%) = 1.112%, pass |

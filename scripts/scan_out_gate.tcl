@@ -1,7 +1,7 @@
 # scan_out gating: each scan_out port is driven by AND(chain end, scan_en) and a BUFx2 port
 # buffer, so that the port is 0 outside shift, as the RTL's tie, and known after reset, where the
-# chain's last flop and latch are not. The AND takes scan_en behind its input buffer, so that
-# both ports keep a buffer of their own. Sourced after the stitch and again in the ECO stage,
+# chain's last flop and latch are not. The ANDs take scan_en through a buffer of their own, so
+# that both ports keep a buffer. Sourced after the stitch and again in the ECO stage,
 # where it mends databases stitched before: a port buffer with no AND ahead of it (cluster), an
 # AND on the port with no buffer after it (tile), or an AND on the unbuffered scan_en net.
 
@@ -16,19 +16,29 @@ proc scan_out_driver {net} {
   return NULL
 }
 
-# scan_en behind its input buffer
+# scan_en for the gates, from a buffer of their own amid the scan_out pins, so that the long wire
+# and the twelve loads stay off the net that reaches every SE pin
+set enable_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set enable_port_net [[$block findBTerm scan_en] getNet]
-set enable_net NULL
-foreach iterm [$enable_port_net getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-    set enable_net [[$inst findITerm Y] getNet]
-    break
+set enable_buffer [$block findInst scan_out_enable_buffer]
+if {$enable_buffer eq "NULL"} {
+  set core [$block getCoreArea]
+  set sum_x 0
+  set sum_y 0
+  for {set c 0} {$c < 12} {incr c} {
+    set box [lindex [[lindex [[$block findBTerm "scan_out\[$c\]"] getBPins] 0] getBoxes] 0]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
+  set x [expr {min(max($sum_x / 12, [$core xMin]), [$core xMax] - 4 * [$enable_master getWidth])}]
+  set y [expr {min(max($sum_y / 12, [$core yMin]), [$core yMax] - [$enable_master getHeight])}]
+  set enable_buffer [odb::dbInst_create $block $enable_master scan_out_enable_buffer]
+  $enable_buffer setLocation $x $y
+  $enable_buffer setPlacementStatus PLACED
+  [$enable_buffer findITerm A] connect $enable_port_net
+  [$enable_buffer findITerm Y] connect [odb::dbNet_create $block scan_out_enable]
 }
-if {$enable_net eq "NULL"} {
-  error "scan_out_gate: scan_en has no input buffer"
-}
+set enable_net [[$enable_buffer findITerm Y] getNet]
 
 set gated 0
 set buffered 0
@@ -80,4 +90,4 @@ for {set c 0} {$c < 12} {incr c} {
   }
 }
 puts "scan_out_gate: $gated AND gates added, $buffered port buffers added, $moved enables moved\
-  behind the scan_en buffer [[scan_out_driver $enable_net] getName]"
+  to [$enable_buffer getName]"

@@ -198,3 +198,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0 (DRC and LVS pass)
      - 4,171.5 (top cells)
+   * - ``tile-signoff-4``
+     - tile, depth 8
+     - ECO and sign-off (FAIL: slack, electrical)
+     - met (0.0 reported)
+     - 0
+     - -14.2 (shift, SS)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4,003.2

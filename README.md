@@ -19,9 +19,10 @@ third. The placed cluster, with tiles and macros as boxes and the top's cells co
 **Status: not signed off.** Both levels have been routed to GDS and through
 a full sign-off run in every mode. The tile (`tile-signoff-3`) passes 25
 checks, the RTL check among them after the window-group fix, and fails
-`electrical` and `exceptions` on the new scan_out gate, which the gate script
-and the SDC now mend in its ECO stage; that ECO database had not been signed
-off at the end of the session. The cluster's first sign-off
+`electrical` and `exceptions` on the new scan_out gate. Its ECO database
+(`tile-signoff-4`) passes both, and fails slew on the gates' enable net and
+one 14 ps hold miss in shift, which the gates' own enable buffer mends in a
+second ECO run. The cluster's first sign-off
 (`cluster-signoff-1`, on its routed database before the ECO stage) passes 22
 checks, DRC, LVS, grid, power and IR drop among them, and fails slack and
 electrical (long unrepaired routes, which the ECO stage repairs), rtl,

@@ -57,3 +57,17 @@ The cluster's port-register check needs the cluster's own views and SPEF,
 which are written after the ECO stage; it was not run on this database.
 Flat timing and the IR sum follow the cluster's sign-off and are recorded in
 ``cluster-signoff-1``.
+
+Bad inputs
+----------
+
+Each check written or changed this session was run on its bad input again
+and failed as it should: the tile cases of ``make -f flow/tile/Makefile
+test-checks`` (a chain broken at flop 386, a pin on M4, routing up to M7, an
+unconnected supply pin, an SLVT-heavy tile, a late port clock), the
+four-state and scan-shift cases of ``make test-sim-checks``, flat timing on a
+tile netlist with a cell no library holds (``make test-flat-timing``), and
+the IR sum on the ``ir_cluster_over`` case (1.25 x 2.500% = 3.125%, FAIL).
+The cluster floorplan cases and the BIST bad case were not run again. Flat
+timing's new count of endpoints bounded only by a maximum delay was seen to
+keep the 12 ungated ``scan_out`` ports of the base cluster as unconstrained.

@@ -207,3 +207,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0 (DRC and LVS pass)
      - 4,003.2
+   * - ``tile-signoff-5``
+     - tile, depth 8
+     - ECO and sign-off (PASS)
+     - met (0.0 reported)
+     - 0
+     - +5.0
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4,003.3

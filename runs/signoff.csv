@@ -14,15 +14,15 @@ cluster,synth_cells,25020
 cluster,timed_endpoints,55118
 cluster,wire_length_um,565946
 tile,bench_tile_latency_cycles,15
-tile,cell_area_um2,4003.2
+tile,cell_area_um2,4003.3
 tile,core_area_um2,6429.88
 tile,die_area_um2,6785.87
 tile,excepted_endpoints,0
 tile,exceptions,5
-tile,hold_slack_ns,-0.014221
+tile,hold_slack_ns,0.004982
 tile,period_ns,1.25
-tile,power_mw,9.78765
+tile,power_mw,9.78775
 tile,setup_slack_ns,0
 tile,synth_cells,26146
 tile,timed_endpoints,33248
-tile,wire_length_um,115967
+tile,wire_length_um,116033

@@ -12,23 +12,20 @@ TAP. The chip carries 48 copies of the cluster.
 
 ![routed tile](doc/images/tile_routed.png)
 
-The routed tile (run `tile-signoff-3`, window depth 8), with cells coloured by
+The routed tile (run `tile-signoff-3`, before its ECO stage, window depth 8), with cells coloured by
 unit: the four elements in the middle and east, the halo units in the west
 third. The placed cluster, with tiles and macros as boxes and the top's cells coloured by unit, is in `doc/images/cluster_placed.png` (the routed database of run `cluster-route-4`, fill left out).
 
-**Status: not signed off.** Both levels have been routed to GDS and through
-a full sign-off run in every mode. The tile (`tile-signoff-3`) passes 25
-checks, the RTL check among them after the window-group fix, and fails
-`electrical` and `exceptions` on the new scan_out gate. Its ECO database
-(`tile-signoff-4`) passes both, and fails slew on the gates' enable net and
-one 14 ps hold miss in shift, which the gates' own enable buffer mends in a
-second ECO run. The cluster's first sign-off
+**Status: the tile is signed off; the cluster is not.** The tile's ECO
+database passes sign-off in every mode (`tile-signoff-5`, SIGNOFF PASS, 27
+checks). The cluster's first sign-off
 (`cluster-signoff-1`, on its routed database before the ECO stage) passes 22
 checks, DRC, LVS, grid, power and IR drop among them, and fails slack and
 electrical (long unrepaired routes, which the ECO stage repairs), rtl,
-equiv, crossings, sdc and levels. Equiv and sdc pass with the configuration
-and SDC changed since, and crossings keeps one item. Its ECO stage was still
-routing. RTL freeze is not declared: the cluster's RTL check finds register
+equiv, crossings, sdc and levels (the tile's verdict then was FAIL). Equiv and sdc pass with the configuration
+and SDC changed since, and crossings keeps one item. Its ECO stage, which
+repairs the routed database, has not completed (one attempt was stopped by
+the OOM killer, one to free the cores for the tile). RTL freeze is not declared: the cluster's RTL check finds register
 arrays whose names the netlist does not keep, and the crossing check finds
 the MBIST start decoded from the instruction register ahead of its
 synchronizer. Both need an RTL change and a new cluster synthesis. Every
@@ -39,25 +36,25 @@ miss stands in `signoff/pending` with its figure.
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | sustained updates per cycle | at least 6.0 | 6.15 | signoff `bench`, cluster run `workload` |
-| tile latency, input to output register | at most 16 cycles | 15 | signoff `bench`, `tile-signoff-3` |
+| tile latency, input to output register | at most 16 cycles | 15 | signoff `bench`, `tile-signoff-5` |
 | bank loop, read address to macro write | at most 26 cycles | 22 (asserted in `katla_bank`) | signoff `bench`, cluster bench |
-| tile cells | planned 26,000, ceiling 52,000 | 26,146 synthesized, 24,349 logic cells routed | `tile-signoff-3` |
+| tile cells | planned 26,000, ceiling 52,000 | 26,146 synthesized, 27,049 placed with taps and buffers | `tile-signoff-5` |
 | top cells | planned 18,000, ceiling 36,000 | 25,020 synthesized, 29,601 routed | `cluster-synth-1`, `cluster-signoff-1` |
-| tile utilization | 60% | 62.6% routed | `tile-signoff-3` |
+| tile utilization | 60% | 62.7% routed | `tile-signoff-5` |
 | tile outline | 1.4 wide for 1 tall | core 94.88 by 67.77 um (1.400), held since `tile-route-2` | own floorplan check |
 | cluster outline | two rows of four, channels at most 12 um | 448.0 by 243.6 um, widest channel 12.000 um | own cluster floorplan check |
-| tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode, hold +3.4 ps (FF) | `tile-signoff-3` |
+| tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode, hold +5.0 ps | `tile-signoff-5` |
 | cluster sign-off slack, four modes | 0 | setup -585.7 ps, hold -194.2 ps (before the ECO stage) | `cluster-signoff-1` |
 | routing | no overflow, clean | tile 0 markers; cluster 0 overflow, 0 markers after 7 rounds | `tile-signoff-3`, `cluster-route-4` |
 | DRC and LVS | clean | tile pass; cluster LVS pass, DRC pass on 225 of the die's 1,125 windows | `tile-signoff-3`, `cluster-signoff-1` |
-| tile clock | slew within sign-off's bar | skew 34.8 ps, port skew 21.1 ps, clock-pin slew 18.5 ps | `tile-signoff-3` |
+| tile clock | slew within sign-off's bar | skew 34.8 ps, port skew 21.0 ps, clock-pin slew 18.5 ps | `tile-signoff-5` |
 | tile port registers (own check) | spread at most 62.5 ps | pass at every corner and mode | `tile-signoff-3` (own checks) |
 | SLVT share | at most 35% of cells | tile 26.8%, cluster 10.9%, routed | own checks |
 | scan chains | 12, lengths within 2% | tile 385 to 386 flops; cluster 3,476 to 3,486 (0.29%), routed | own checks |
 | scan shift simulation | every chain | pass on the routed tile and the routed cluster | own checks |
 | memory BIST simulation | clean and faulty, every macro | pass on the routed cluster's netlist (R3, R4) | own checks |
 | four-state reset simulation | no control output unknown | tile pass (19 outputs); cluster before its ECO: 12 `scan_out` unknown (listed) | own checks |
-| power at the sweep | - | tile 9.79 mW, cluster 190.9 mW (178.9 mW in the macros) | `tile-signoff-3`, `cluster-signoff-1` |
+| power at the sweep | - | tile 9.79 mW (`tile-signoff-5`), cluster 190.9 mW (178.9 mW in the macros) | `tile-signoff-3`, `cluster-signoff-1` |
 | static IR drop | tile 0.3%, cluster 2.1% | tile 0.095%, cluster 0.795% | `tile-signoff-3`, `cluster-signoff-1` |
 | IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.095% + 0.795%) = 1.112%, pass | own checks |
 | flat timing across the hierarchy (own check) | 0 | chain hops (R8) met in shift; fails on the unrepaired paths of the routed cluster, as sign-off | `cluster-signoff-1` |

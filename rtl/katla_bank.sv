@@ -61,12 +61,12 @@ module katla_bank (
   logic [1:0][7:0]  address_next;
   logic [63:0]      bist_pattern;
 
-  logic [1:0]       read_tag [0:1];
+  logic [1:0][1:0]  read_tag;
   logic             function_tag [0:2];
   logic             readback_tag [0:2];
   logic             bank_tag [0:2];
   logic             bist_tag [0:2];
-  logic [2:0]       expect_tag [0:2];
+  logic [2:0][2:0]  expect_tag;
 
   logic [1:0][63:0] read_data_q;
   logic [63:0]      expected;

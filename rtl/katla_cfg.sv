@@ -68,6 +68,8 @@ module katla_cfg (
     READ_SEND
   } state_t;
 
+  // kept in its own encoding, so that the netlist keeps the register as written
+  (* fsm_encoding = "none" *)
   state_t         state_q;
   logic [127:0]   beat_q;
   logic [3:0]     opcode_q;

@@ -139,9 +139,9 @@ module katla_seq (
 
   logic        read_write_back;
   logic [10:0] read_control;
-  logic [10:0] control_delay [0:CONTROL_STAGES-1];
+  logic [CONTROL_STAGES-1:0][10:0] control_delay;
   logic        write_valid_delay [0:WRITE_STAGES-1];
-  logic [8:0]  write_tag_delay [0:WRITE_STAGES-1];
+  logic [WRITE_STAGES-1:0][8:0]  write_tag_delay;
 
   // microprogram, one clock gate per word
   for (genvar w = 0; w < 32; w++) begin : g_word

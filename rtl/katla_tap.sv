@@ -43,6 +43,7 @@ module katla_tap (
   tap_state_t             state_q;
   tap_state_t             state_next;
   logic [3:0]             ir_q;
+  logic [3:0]             ir_next;
   logic [3:0]             ir_shift_q;
   logic [STATUS_BITS-1:0] dr_shift_q;
   logic [STATUS_BITS-1:0] status_q;
@@ -86,16 +87,25 @@ module katla_tap (
   end
 
   // instruction register
+  always_comb begin
+    ir_next = ir_q;
+    if (state_q == TEST_LOGIC_RESET) begin
+      ir_next = IR_IDCODE;
+    end else if (state_q == UPDATE_IR) begin
+      ir_next = ir_shift_q;
+    end
+  end
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_q <= IR_IDCODE;
       ir_shift_q <= '0;
+      mbist_start <= 1'b0;
     end else begin
-      if (state_q == TEST_LOGIC_RESET) begin
-        ir_q <= IR_IDCODE;
-      end else if (state_q == UPDATE_IR) begin
-        ir_q <= ir_shift_q;
-      end
+      ir_q <= ir_next;
+      // the start level leaves tck from a register of its own, never from a decode,
+      // and follows the instruction register in the same cycle
+      mbist_start <= ir_next == IR_MBIST_START;
       if (state_q == CAPTURE_IR) begin
         ir_shift_q <= 4'b0001;
       end else if (state_q == SHIFT_IR) begin
@@ -108,8 +118,6 @@ module katla_tap (
   assign select_status = ir_q == IR_MBIST_STATUS;
   assign select_test_mode = ir_q == IR_TEST_MODE;
   assign select_bypass = !select_idcode && !select_status && !select_test_mode;
-
-  assign mbist_start = ir_q == IR_MBIST_START;
 
   // one shift register serves every data register, with its length set by the instruction
   always_ff @(posedge tck) begin

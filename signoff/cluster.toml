@@ -46,8 +46,8 @@ sdc = ["constraints/cluster/bist.sdc"]
 # clock domain crossings, as the specification's table of where clk and tck meet
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.done", "u_tap.test_mode"]
-reason = "MBIST done (clk to tck) and test mode (tck to clk) are levels, each through a two-stage synchronizer"
+from = ["u_mbist.done", "u_tap.test_mode", "u_tap.mbist_start"]
+reason = "MBIST done (clk to tck), test mode and the MBIST start level (tck to clk) are levels, each from a register and through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -61,6 +61,12 @@ set_output_delay {*}$clk_outside -max 563 $scan_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_outputs
 set_input_delay {*}$clk_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+# scan_en also reaches each tile's scan_out through the tile's gate, and from there the next
+# tile's scan input or a scan_out port. Only shift mode has that path (the other modes hold
+# scan_en at 0), and shift runs at 10 ns, eight clk periods: the flow gives the path those
+# eight periods, and sign-off's shift mode times it at its own period and both corners
+set_multicycle_path 8 -setup -from [get_ports scan_en] -through [get_pins {g_tile*/scan_out*}]
+set_multicycle_path 7 -hold -from [get_ports scan_en] -through [get_pins {g_tile*/scan_out*}]
 
 # test access port
 set tck_outside [at_mean_arrival tck]

@@ -81,9 +81,12 @@ export CLUSTER_SDC = $(SDC_FILE)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
-# Repair after global routing crawled for 45 minutes on hold at the sequencer's scan inputs
-# (run record cluster-route-2), so it is left to the ECO stage on the routed database.
+# The flow's repair after global routing crawled for 45 minutes on hold at the sequencer's scan
+# inputs (run record cluster-route-2). The cluster's own repair after global routing bounds hold
+# repair instead (grt_repair.tcl), and the ECO stage on the routed database takes what is left.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_repair.tcl
+export GRT_HOLD_ITERATIONS = 400
 # the layer settings are stored at the floorplan, so global routing reads them again
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/fastroute.tcl
 export PRE_FINAL_REPORT_TCL = $(HOOKS)/layer_rc.tcl

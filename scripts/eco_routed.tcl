@@ -41,6 +41,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design_helper
 repair_timing_helper
+# an optional level script after the repairs (the cluster's delay cells for hold)
+if {[info exists ::env(ECO_POST_TCL)] && $::env(ECO_POST_TCL) ne ""} {
+  source $::env(ECO_POST_TCL)
+}
 
 # what changed: new cells, resized cells, and nets whose pins differ
 set added {}

@@ -42,6 +42,7 @@ eco: finish
 	rm -f $(ECO)/6_1_fill.odb
 	mkdir -p $(ECO) $(WORK)/reports/asap7/cluster/eco $(WORK)/logs/asap7/cluster/eco
 	ECO_SDC=constraints/cluster/flow.sdc ECO_PRE_TCL=$(HOOKS)/eco_setup.tcl ECO_RESULTS=$(ECO) \
+	  ECO_POST_TCL=scripts/hold_delay_cells.tcl ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
 	  ECO_DRC_REPORT=$(WORK)/reports/asap7/cluster/base/5_route_drc.rpt \
 	  ECO_REPORTS=$(WORK)/reports/asap7/cluster/eco \
 	  $(ORFS) run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco

@@ -82,11 +82,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
 # The flow's repair after global routing crawled for 45 minutes on hold at the sequencer's scan
-# inputs (run record cluster-route-2). The cluster's own repair after global routing bounds hold
-# repair instead (grt_repair.tcl), and the ECO stage on the routed database takes what is left.
+# inputs (run record cluster-route-2). The cluster's own repair after global routing
+# (grt_repair.tcl) repairs slew, capacitance and setup; hold, which took 20 s an iteration there
+# (cluster-route-5), is left to the ECO stage on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_repair.tcl
-export GRT_HOLD_ITERATIONS = 400
+export GRT_HOLD_ITERATIONS = 0
 # the layer settings are stored at the floorplan, so global routing reads them again
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/fastroute.tcl
 export PRE_FINAL_REPORT_TCL = $(HOOKS)/layer_rc.tcl

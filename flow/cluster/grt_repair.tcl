@@ -4,15 +4,18 @@
 # sequencer's word clocks behind a clock net of 57 fF (hold -194.2 ps): the placement's
 # estimate had seen neither. The global route sees both, so slew, capacitance, setup and hold
 # are repaired here, with the router following each edit. Hold repair here once ran for 45
-# minutes without end on the sequencer's gated scan inputs (cluster-route-2), so it is bounded
-# by a number of iterations; what it leaves goes to the ECO stage on the routed database.
+# minutes without end on the sequencer's gated scan inputs (cluster-route-2), and at 20 s an
+# iteration again in cluster-route-5 (90 iterations, worst -10.7 ps unchanged), so it runs here
+# only if GRT_HOLD_ITERATIONS is above 0; the ECO stage on the routed database repairs hold.
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design_helper
 repair_timing_helper -setup
-repair_timing_helper -hold -max_iterations $::env(GRT_HOLD_ITERATIONS)
+if {$::env(GRT_HOLD_ITERATIONS) > 0} {
+  repair_timing_helper -hold -max_iterations $::env(GRT_HOLD_ITERATIONS)
+}
 detailed_placement
 check_placement
 global_connect

@@ -152,3 +152,26 @@ its status is kept in the README's results table and in the pending lists.
        to 1.9% and 3.4%. Still open: the analysis hangs each macro's current
        on one node, and the tile power is a vectorless estimate.
      - run ``cluster-ir-floorplan``
+   * - P4
+     - The configuration unit's read-back selects one tile's 64-bit word
+       from banks spread along both bands in one clk period. The placement's
+       estimate gave it +3.0 ps; the global route's parasitics -640.4 ps,
+       and the routed cluster of ``cluster-route-4``, which was not repaired
+       after global routing, -585.7 ps at sign-off.
+     - medium
+     - Repair of slew, capacitance and setup after global routing
+       (``flow/cluster/grt_repair.tcl``) took the path to -16.4 ps before
+       detailed routing; the ECO stage repairs the rest on the routed
+       database. A register stage in the read-back would remove the risk but
+       is an RTL change that the sign-off result has not called for.
+     - run ``cluster-route-5``; sign-off ``slack``
+   * - P5
+     - With the scan_out gate in the tile, scan_en reaches the next tile's
+       scan input through a tile's scan_out. The flow SDC, which leaves
+       scan_en free, timed that path in one 1.25 ns period (-238.1 ps at
+       placement), although only shift mode, at 10 ns, has it.
+     - low
+     - The flow SDC gives the path eight clk periods; sign-off's shift mode
+       times it at its own period at every corner, and the other modes hold
+       scan_en at 0.
+     - run ``cluster-route-5``; sign-off ``slack`` in shift mode

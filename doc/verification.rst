@@ -199,12 +199,23 @@ the survivors of the three cluster runs can be compared.
      - 98.4% (431 of 438)
      - 28 of 30 (93.3%)
      - 19 of 20 (95.0%)
+   * - ``signoff run signoff/cluster.toml -j 3 --only
+       lock,design,bench,coverage,mutants --out build/signoff/cluster_bench2``,
+       after the RTL changes for the rtl and crossings checks
+     - 99.8% (890 of 892)
+     - 98.4% (431 of 438)
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95.0%)
 
-The fault run of the last row faulted bit 37 at 1. It was then changed to a
+The fault run of the fourth row faulted bit 37 at 1. It was then changed to a
 stuck-at-0 bit, so that the run's name fits in the command's 100 characters,
 and the bench alone was run again on it (``signoff run signoff/cluster.toml
 -j 2 --only bench --out build/verif_bist/bench_v0``, 16 of 16 items). Coverage
 and mutants were not run again for that change.
+
+The last row runs the fault run with the stuck-at-0 bit, and its three
+survivors are the three cluster survivors of the row before it, at the same
+lines; the cluster's lines not reached are ``katla_cfg`` lines 293 and 294.
 
 The bench check passed in every run that includes it (15 of 15 items at the
 tile, 16 of 16 at the cluster), with ``FIGURE tile_latency_cycles`` 15 and
@@ -212,7 +223,8 @@ tile, 16 of 16 at the cluster), with ``FIGURE tile_latency_cycles`` 15 and
 take 29.8 s of simulation together. The branches not reached are the
 test-mode arms of the reset selection in ``katla_tile`` (line 91) and
 ``katla_reset_sync`` (line 22), which no run drives, and five in
-``katla_cfg`` (lines 198, 264, 265, 286 and 291): LOAD and READ with a count
+``katla_cfg`` (lines 200, 266, 267, 288 and 293 since the state register's
+attribute; 198, 264, 265, 286 and 291 before): LOAD and READ with a count
 of 0, a READ answer beat that has to wait for the answer register, and the
 default state.
 

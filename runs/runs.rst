@@ -216,3 +216,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0 (DRC and LVS pass)
      - 4,003.3
+   * - ``cluster-route-5``
+     - cluster, RTL at freeze
+     - GDS and ECO stage
+     - -16.4 (global route, after repair); -9.4 routed; +1.8 after the ECO
+     - -41.7 (global route)
+     - -41.4 routed; +10.0 after the ECO
+     - 0
+     - 0 after 7 rounds
+     - -

@@ -16,20 +16,27 @@ The routed tile (run `tile-signoff-3`, before its ECO stage, window depth 8), wi
 unit: the four elements in the middle and east, the halo units in the west
 third. The placed cluster, with tiles and macros as boxes and the top's cells coloured by unit, is in `doc/images/cluster_placed.png` (the routed database of run `cluster-route-4`, fill left out).
 
-**Status: the tile is signed off; the cluster is not.** The tile's ECO
-database passes sign-off in every mode (`tile-signoff-5`, SIGNOFF PASS, 27
-checks). The cluster's first sign-off
-(`cluster-signoff-1`, on its routed database before the ECO stage) passes 22
-checks, DRC, LVS, grid, power and IR drop among them, and fails slack and
-electrical (long unrepaired routes, which the ECO stage repairs), rtl,
-equiv, crossings, sdc and levels (the tile's verdict then was FAIL). Equiv and sdc pass with the configuration
-and SDC changed since, and crossings keeps one item. Its ECO stage, which
-repairs the routed database, has not completed (one attempt was stopped by
-the OOM killer, one to free the cores for the tile). RTL freeze is not declared: the cluster's RTL check finds register
-arrays whose names the netlist does not keep, and the crossing check finds
-the MBIST start decoded from the instruction register ahead of its
-synchronizer. Both need an RTL change and a new cluster synthesis. Every
-miss stands in `signoff/pending` with its figure.
+**Status: the tile is signed off; the cluster's sign-off on the frozen RTL
+is being run.** The tile's ECO database passes sign-off in every mode
+(`tile-signoff-5`, SIGNOFF PASS, 27 checks). The cluster was rebuilt from
+synthesis on the RTL at freeze (`cluster-route-5`): its rtl check passes on
+the new synthesis, where the first sign-off (`cluster-signoff-1`) found
+1,081 registers unmatched, and the MBIST start now leaves tck from a
+register. The route repairs after global routing (setup -640.4 ps there
+before repair, -16.4 ps after), detailed routing ended with 0 markers, and
+the ECO stage repaired the routed database to +1.8 ps setup and +10.0 ps
+hold in the flow's analysis, rerouted clean. Every miss stands in
+`signoff/pending` with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit `a807112` ("Cluster RTL: one name a register, and
+the MBIST start leaves tck from a register"), the last change that the
+sign-off results called for: the cluster's rtl report (register names) and
+crossings report (the MBIST start) of `cluster-signoff-1`. The tile's RTL
+last changed for the tile's rtl report (the window group's width) and has not
+changed since. A later RTL change names its reason in its commit message: a
+report, a review finding or a failing test.
 
 ## Targets and results
 

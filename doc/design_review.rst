@@ -162,16 +162,26 @@ its status is kept in the README's results table and in the pending lists.
      - Repair of slew, capacitance and setup after global routing
        (``flow/cluster/grt_repair.tcl``) took the path to -16.4 ps before
        detailed routing; the ECO stage repairs the rest on the routed
-       database. A register stage in the read-back would remove the risk but
-       is an RTL change that the sign-off result has not called for.
-     - run ``cluster-route-5``; sign-off ``slack``
+       database. The ECO database still misses by 97.6 ps at SS in sign-off
+       (``cluster-signoff-2``, 45 endpoints), where the flow read +1.8 ps.
+       Open: a register stage in the read-back removes the path's length;
+       the read-back is a configuration access of no throughput, so one more
+       cycle costs nothing but an RTL change after freeze, which this result
+       now calls for.
+     - run ``cluster-route-5``; sign-off ``slack`` (``cluster-signoff-2``,
+       fail, listed)
    * - P5
      - With the scan_out gate in the tile, scan_en reaches the next tile's
        scan input through a tile's scan_out. The flow SDC, which leaves
        scan_en free, timed that path in one 1.25 ns period (-238.1 ps at
        placement), although only shift mode, at 10 ns, has it.
-     - low
-     - The flow SDC gives the path eight clk periods; sign-off's shift mode
-       times it at its own period at every corner, and the other modes hold
-       scan_en at 0.
+     - high
+     - The flow SDC gives the path eight clk periods so that repair does not
+       loop on it. That relaxation is wrong: in shift mode scan_en arrives at
+       45% of the 10 ns period and the next tile's input latch closes at the
+       falling edge, and sign-off fails the path by 635.1 ps at SS
+       (``cluster-signoff-2``, 84 endpoints). Open: the tiles' gate is to take
+       the static test_mode in place of scan_en, which removes the path; a
+       tile change, then the tile's ECO stage and sign-off again.
      - run ``cluster-route-5``; sign-off ``slack`` in shift mode
+       (``cluster-signoff-2``, fail, listed)

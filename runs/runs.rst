@@ -225,3 +225,21 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0 after 7 rounds
      - -
+   * - ``cluster-signoff-2``
+     - cluster, RTL at freeze
+     - sign-off of the ECO database (FAIL: clocks; open: slack, electrical)
+     - -97.6 (func, SS); -635.1 (shift, SS)
+     - -2,624 (func, SS)
+     - -3.7 (FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4,320.5 (top cells)
+   * - ``own-checks-3``
+     - cluster
+     - own checks on the ECO database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -1,18 +1,18 @@
 name,figure,value
 cluster,bench_updates_per_cycle,6.1502
-cluster,cell_area_um2,4171.5
+cluster,cell_area_um2,4320.51
 cluster,core_area_um2,107613
 cluster,die_area_um2,109162
-cluster,excepted_endpoints,2784
+cluster,excepted_endpoints,2792
 cluster,exceptions,63
-cluster,hold_slack_ns,-0.194242
+cluster,hold_slack_ns,-0.00365
 cluster,max_delays_ns,56.25
 cluster,period_ns,1.25
-cluster,power_mw,190.932
-cluster,setup_slack_ns,-0.585658
-cluster,synth_cells,25020
-cluster,timed_endpoints,55118
-cluster,wire_length_um,565946
+cluster,power_mw,190.743
+cluster,setup_slack_ns,-0.635065
+cluster,synth_cells,24985
+cluster,timed_endpoints,55090
+cluster,wire_length_um,534752
 tile,bench_tile_latency_cycles,15
 tile,cell_area_um2,4003.3
 tile,core_area_um2,6429.88

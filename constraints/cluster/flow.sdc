@@ -63,8 +63,12 @@ set_input_delay {*}$clk_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 # scan_en also reaches each tile's scan_out through the tile's gate, and from there the next
 # tile's scan input or a scan_out port. Only shift mode has that path (the other modes hold
-# scan_en at 0), and shift runs at 10 ns, eight clk periods: the flow gives the path those
-# eight periods, and sign-off's shift mode times it at its own period and both corners
+# scan_en at 0). The flow gives it eight clk periods, the 10 ns shift period, so that repair
+# does not loop on it (runs record cluster-route-5). This exception has no proof, and it is
+# wrong: in shift mode scan_en arrives at 45% of the period and the next tile's input latch
+# closes at the falling edge, and sign-off fails the path there (cluster-signoff-2, -635.1 ps).
+# It stays, listed under the cluster's slack, until the tiles' gate takes the static test_mode
+# in place of scan_en, which removes the path.
 set_multicycle_path 8 -setup -from [get_ports scan_en] -through [get_pins {g_tile*/scan_out*}]
 set_multicycle_path 7 -hold -from [get_ports scan_en] -through [get_pins {g_tile*/scan_out*}]
 

@@ -54,6 +54,8 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin [$tech findLayer M8] {*}$rect
 
 set net [[$block findBTerm {halo_n_rx_data[1]}] getNet]
+# on a routed database the net's own wire goes first, since a net holds one wire
+if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 set encoder [odb::dbWireEncoder]
 $encoder begin [odb::dbWire_create $net]
 $encoder newPath [$tech findLayer M8] ROUTED

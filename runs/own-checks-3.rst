@@ -1,0 +1,66 @@
+Own checks on the cluster's ECO database
+========================================
+
+The project's own checks were run on the cluster's ECO database of
+``cluster-route-5`` (``build/cluster/results/asap7/cluster/eco``, RTL at
+freeze) with the tile's ECO database of ``tile-signoff-5``
+(``build/tile/results/asap7/tile/eco``), beside the cluster's sign-off
+``cluster-signoff-2``. The tile's own checks were not run again: its database
+and scripts have not changed since ``own-checks-2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - result
+   * - cluster floorplan, bands, R9, chains
+     - ``make check-cluster-floorplan`` on the cluster's ``6_final.odb``
+     - pass, 12 chains of 3,476 to 3,486 flops (0.29%); 144 halo_n
+       registers in the north band, 144 halo_s in the south band
+   * - scan chain definition
+     - ``make scan-chain-def``
+     - written, now ``doc/scan_chains.rst`` (two chains changed length by
+       one flop and their inversion with the new stitch)
+   * - cluster SLVT share
+     - ``scripts/check_slvt.tcl``
+     - pass, 4,809 of 30,487 cells (15.8%)
+   * - cluster four-state reset
+     - ``scripts/sim_reset_4state.sh cluster netlist`` with the tile netlist
+     - pass, 31 control outputs known after reset, ``scan_out`` 0
+   * - cluster scan shift
+     - ``make check-scan SCAN_LEVEL=cluster``
+     - pass, 12 chains through all eight tile netlists with the stitched
+       lengths and parities
+   * - MBIST on the netlist (R3, R4)
+     - ``make check-bist BIST_NETLIST=...eco/6_final.v``
+     - pass, clean run and macro 12 failing first at address 90
+   * - cluster port registers
+     - ``make -f flow/cluster/Makefile -o finish -o eco check-clocks``
+     - FAIL at every corner and mode: 577 port registers, insertion 472.0 to
+       589.6 ps at the slow corner (skew 117.6 ps), 354.9 to 460.1 ps at the
+       typical one (105.2 ps), 287.9 to 387.2 ps at the fast one (99.3 ps),
+       against 62.5 ps; sign-off's ``clocks`` check
+       fails the same registers
+
+The IR sum, from both levels' sign-off reports::
+
+  tile 0.095% + cluster 0.793% at the sweep power
+  1.25 x 0.888% = 1.110% against 3.0%
+  check_ir_margin: PASS
+
+Bad inputs
+----------
+
+The cluster's bad cases were run on this database
+(``make test-cluster-checks`` with ``CLUSTER_CHECK_ODB`` at the ECO
+database). The generator of the floorplan case stopped with a segmentation
+fault on a routed database, since the net that it wires on M8 already had a
+wire; it now removes that wire first (``tests/cases/cluster_bad_floorplan.tcl``).
+Then every case failed as it should, with the expected lines: a 14 um
+channel, a tile in MX, a macro with its pins away from its bank, a halo_n
+register outside the north band, a port off its edge, a pin and a net on M8,
+a configuration routing to M8; chain lengths 5.58% apart, a hop between
+tiles that are not neighbours, the wrong tile order, a chain through and
+ending on a synchronizer's first stage; and a tile chain with no lockup
+latch.

@@ -14,19 +14,21 @@ TAP. The chip carries 48 copies of the cluster.
 
 The routed tile (run `tile-signoff-3`, before its ECO stage, window depth 8), with cells coloured by
 unit: the four elements in the middle and east, the halo units in the west
-third. The placed cluster, with tiles and macros as boxes and the top's cells coloured by unit, is in `doc/images/cluster_placed.png` (the routed database of run `cluster-route-4`, fill left out).
+third. The placed cluster, with tiles and macros as boxes and the top's cells coloured by unit, is in `doc/images/cluster_placed.png` (the ECO database of run `cluster-route-5`, fill left out).
 
-**Status: the tile is signed off; the cluster's sign-off on the frozen RTL
-is being run.** The tile's ECO database passes sign-off in every mode
-(`tile-signoff-5`, SIGNOFF PASS, 27 checks). The cluster was rebuilt from
-synthesis on the RTL at freeze (`cluster-route-5`): its rtl check passes on
-the new synthesis, where the first sign-off (`cluster-signoff-1`) found
-1,081 registers unmatched, and the MBIST start now leaves tck from a
-register. The route repairs after global routing (setup -640.4 ps there
-before repair, -16.4 ps after), detailed routing ended with 0 markers, and
-the ECO stage repaired the routed database to +1.8 ps setup and +10.0 ps
-hold in the flow's analysis, rerouted clean. Every miss stands in
-`signoff/pending` with its figure.
+**Status: the tile is signed off; the cluster is not.** The tile's ECO
+database passes sign-off in every mode (`tile-signoff-5`, SIGNOFF PASS, 27
+checks). The cluster was rebuilt from synthesis on the RTL at freeze
+(`cluster-route-5`) and signed off on its ECO database (`cluster-signoff-2`,
+SIGNOFF FAIL, 26 checks pass, rtl, equiv, crossings, DRC, LVS, IR, power and
+levels among them). It misses on setup in the read-back paths (-97.6 ps at
+SS), on setup in shift from scan_en through the tiles' scan_out gates
+(-635.1 ps), on one hold endpoint (-3.7 ps at FF), on slew at 32 pins, and on
+clock skew at its port registers (81.9 ps from the mean against 62.5 ps) and
+clock-pin slew at two pins. The causes and the fixes that they call for (a
+read-back register stage, a scan_out gate on the static test mode, a clock
+tree ECO) are in the run record and in the design review's rows P4 and P5;
+every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -46,27 +48,28 @@ report, a review finding or a failing test.
 | tile latency, input to output register | at most 16 cycles | 15 | signoff `bench`, `tile-signoff-5` |
 | bank loop, read address to macro write | at most 26 cycles | 22 (asserted in `katla_bank`) | signoff `bench`, cluster bench |
 | tile cells | planned 26,000, ceiling 52,000 | 26,146 synthesized, 27,049 placed with taps and buffers | `tile-signoff-5` |
-| top cells | planned 18,000, ceiling 36,000 | 25,020 synthesized, 29,601 routed | `cluster-synth-1`, `cluster-signoff-1` |
+| top cells | planned 18,000, ceiling 36,000 | 25,009 synthesized (24,985 in sign-off's count), 30,487 after the ECO stage | `cluster-route-5`, `cluster-signoff-2` |
 | tile utilization | 60% | 62.7% routed | `tile-signoff-5` |
 | tile outline | 1.4 wide for 1 tall | core 94.88 by 67.77 um (1.400), held since `tile-route-2` | own floorplan check |
 | cluster outline | two rows of four, channels at most 12 um | 448.0 by 243.6 um, widest channel 12.000 um | own cluster floorplan check |
 | tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode, hold +5.0 ps | `tile-signoff-5` |
-| cluster sign-off slack, four modes | 0 | setup -585.7 ps, hold -194.2 ps (before the ECO stage) | `cluster-signoff-1` |
-| routing | no overflow, clean | tile 0 markers; cluster 0 overflow, 0 markers after 7 rounds | `tile-signoff-3`, `cluster-route-4` |
-| DRC and LVS | clean | tile pass; cluster LVS pass, DRC pass on 225 of the die's 1,125 windows | `tile-signoff-3`, `cluster-signoff-1` |
+| cluster sign-off slack, four modes | 0 | setup -97.6 ps (func, capture, bist at SS), -635.1 ps (shift at SS); hold -3.7 ps (FF) | `cluster-signoff-2` |
+| cluster clocks | sign-off's bars | port skew 81.9 ps against 62.5 ps; clock-pin slew 167.2 ps at TT on 2 pins | `cluster-signoff-2` |
+| routing | no overflow, clean | tile 0 markers; cluster 0 overflow, 0 markers after 7 rounds, 0 after the ECO stage's 6 | `tile-signoff-3`, `cluster-route-5` |
+| DRC and LVS | clean | tile pass; cluster LVS pass, DRC pass on 225 of the die's 1,125 windows | `tile-signoff-3`, `cluster-signoff-2` |
 | tile clock | slew within sign-off's bar | skew 34.8 ps, port skew 21.0 ps, clock-pin slew 18.5 ps | `tile-signoff-5` |
 | tile port registers (own check) | spread at most 62.5 ps | pass at every corner and mode | `tile-signoff-3` (own checks) |
-| SLVT share | at most 35% of cells | tile 26.8%, cluster 10.9%, routed | own checks |
-| scan chains | 12, lengths within 2% | tile 385 to 386 flops; cluster 3,476 to 3,486 (0.29%), routed | own checks |
-| scan shift simulation | every chain | pass on the routed tile and the routed cluster | own checks |
-| memory BIST simulation | clean and faulty, every macro | pass on the routed cluster's netlist (R3, R4) | own checks |
-| four-state reset simulation | no control output unknown | tile pass (19 outputs); cluster before its ECO: 12 `scan_out` unknown (listed) | own checks |
-| power at the sweep | - | tile 9.79 mW (`tile-signoff-5`), cluster 190.9 mW (178.9 mW in the macros) | `tile-signoff-3`, `cluster-signoff-1` |
-| static IR drop | tile 0.3%, cluster 2.1% | tile 0.095%, cluster 0.795% | `tile-signoff-3`, `cluster-signoff-1` |
-| IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.095% + 0.795%) = 1.112%, pass | own checks |
+| SLVT share | at most 35% of cells | tile 26.8% (routed), cluster 15.8% (ECO database) | own checks |
+| scan chains | 12, lengths within 2% | tile 385 to 386 flops; cluster 3,476 to 3,486 (0.29%), ECO database | own checks |
+| scan shift simulation | every chain | pass on the routed tile and the cluster's ECO netlist | own checks |
+| memory BIST simulation | clean and faulty, every macro | pass on the cluster's ECO netlist (R3, R4) | own checks |
+| four-state reset simulation | no control output unknown | tile pass (19 outputs); cluster pass (31 outputs, ECO netlist) | own checks |
+| power at the sweep | - | tile 9.79 mW, cluster 190.7 mW (178.9 mW in the macros) | `tile-signoff-5`, `cluster-signoff-2` |
+| static IR drop | tile 0.3%, cluster 2.1% | tile 0.095%, cluster 0.793% | `tile-signoff-3`, `cluster-signoff-2` |
+| IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.095% + 0.793%) = 1.110%, pass | own checks |
 | flat timing across the hierarchy (own check) | 0 | chain hops (R8) met in shift; fails on the unrepaired paths of the routed cluster, as sign-off | `cluster-signoff-1` |
 | mutants caught | 26 of 30, 14 of 20 | tile 29 and 20, cluster 28 and 19 | signoff `mutants` (doc/verification.rst) |
-| coverage, lines and branches | 90% | tile 100% and 99.1%, cluster 99.8% and 98.4% | signoff `coverage` |
+| coverage, lines and branches | 90% | tile 100% and 99.1%, cluster 99.8% (890 of 892) and 98.4% | signoff `coverage` |
 
 Figures that involve the macros rest on the platform's `fakeram_256x64`
 views, which are typical-only and have no power model, and are estimates.
@@ -102,20 +105,21 @@ seen to fail on (`make test-own-checks`):
 
 | check | script or target | last result |
 | --- | --- | --- |
-| tile floorplan, utilization and scan rules | `scripts/check_floorplan.tcl` | pass on the routed tile |
-| cluster floorplan, bands, halo registers (R9), ports, chains and lengths | `make check-cluster-floorplan` | pass on the routed cluster |
-| scan chain definition for hand-off | `make scan-chain-def` (`doc/scan_chains.rst`) | written from the routed cluster |
-| scan shift through every chain | `make check-scan` | pass on the routed tile and cluster netlists |
-| four-state reset simulation (Icarus) | `make check-reset`, `scripts/sim_reset_4state.sh` | tile routed netlist pass; cluster routed netlist before its ECO fails on `scan_out` |
-| MBIST on the cluster netlist, clean and with a fault (R3, R4) | `make check-bist` | pass on the routed cluster's netlist |
-| flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | 84 tile-to-tile and 24 top hops met at both corners; fails elsewhere on the cluster's unrepaired paths |
-| SLVT share at each level | `scripts/check_slvt.tcl` | tile 26.8%, cluster 10.9% |
-| clock insertion and skew at the port registers | `check-clocks` of each level's flow | tile pass at every corner and mode; cluster not run (no views of its routed database yet) |
-| static drop at 1.25 times the sweep power (R7) | `scripts/check_ir_margin.py` | 1.25 x (0.095% + 0.795%) = 1.112%, pass |
+| tile floorplan, utilization and scan rules | `scripts/check_floorplan.tcl` | pass on the tile's ECO database |
+| cluster floorplan, bands, halo registers (R9), ports, chains and lengths | `make check-cluster-floorplan` | pass on the cluster's ECO database |
+| scan chain definition for hand-off | `make scan-chain-def` (`doc/scan_chains.rst`) | written from the cluster's ECO database |
+| scan shift through every chain | `make check-scan` | pass on the tile's and the cluster's final netlists |
+| four-state reset simulation (Icarus) | `make check-reset`, `scripts/sim_reset_4state.sh` | pass on both final netlists (19 and 31 control outputs) |
+| MBIST on the cluster netlist, clean and with a fault (R3, R4) | `make check-bist` | pass on the cluster's final netlist |
+| flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | see `runs/own-checks-3.rst` |
+| SLVT share at each level | `scripts/check_slvt.tcl` | tile 26.8%, cluster 15.8% |
+| clock insertion and skew at the port registers | `check-clocks` of each level's flow | tile pass at every corner and mode; cluster FAIL at every corner and mode (skew 117.6 ps at the slow corner, against 62.5 ps) |
+| static drop at 1.25 times the sweep power (R7) | `scripts/check_ir_margin.py` | 1.25 x (0.095% + 0.793%) = 1.110%, pass |
 
-These results are from the routed databases of `tile-signoff-3` and
-`cluster-route-4`, before the ECO stage of either level; `runs/own-checks-2.rst`
-lists the commands and their last lines.
+The tile's results are from its routed and ECO databases (`own-checks-2`);
+the cluster's from its ECO database of `cluster-route-5` (`own-checks-3`).
+The records list the commands and their last lines, and the bad inputs run
+on each.
 
 No SDC limits the slew on clock paths (`set_max_transition -clock_path`), so
 there is no own clock-slew script; sign-off's `clocks` check measures the

@@ -49,6 +49,25 @@ The IR sum, from both levels' sign-off reports::
   1.25 x 0.888% = 1.110% against 3.0%
   check_ir_margin: PASS
 
+Flat timing
+-----------
+
+``make check-flat-timing FLAT_WORK=build/own_cluster_r2/flat`` ran after
+the cluster's sign-off, on both final netlists with the SPEF of each tile
+copy and the cluster's, from the two sign-off folders. Its lines so far::
+
+  flat_timing func slow: setup -97.6 TNS -2699.5 ps 56 violating, hold 0.0 TNS 0.0 ps 0 violating, 0 unconstrained (12 more bounded by a maximum delay only) (estimate: typical-only SRAM view)
+  flat_timing func fast: setup 320.1 TNS 0.0 ps 0 violating, hold -16.5 TNS -1289.2 ps 307 violating, 0 unconstrained (12 more bounded by a maximum delay only) (estimate: typical-only SRAM view)
+
+Setup agrees with sign-off's -97.6 ps. Hold at the fast corner does not:
+flat timing finds 307 endpoints under 0, worst -16.5 ps, from the top's
+``north_rx_data_q`` registers (clocked at 260.6 ps) into tile 4's halo
+receive registers (clocked at 355.0 ps inside the tile), where sign-off,
+which reads the tile's Liberty view, finds one endpoint at -3.7 ps. The tile's
+view thus reads these inputs' hold about 13 ps or more easier than the
+netlist does; why was not examined. It is a miss of this check and is
+listed with the cluster's slack.
+
 Bad inputs
 ----------
 

@@ -96,7 +96,8 @@ its status is kept in the README's results table and in the pending lists.
      - tile shift-mode constraints; ``make check-flat-timing`` reports the
        chain hops between tiles in shift mode: on the routed databases all 84
        tile-to-tile hops and the 24 top hops meet setup and hold at both
-       corners (``cluster-signoff-1``)
+       corners (``cluster-signoff-1``), and again on the final databases
+       (``own-checks-3``)
    * - R9
      - With one south band the upper tiles' north edges lie within 2 um of
        the cluster edge, with no room for 136 halo_n registers.
@@ -182,6 +183,9 @@ its status is kept in the README's results table and in the pending lists.
        falling edge, and sign-off fails the path by 635.1 ps at SS
        (``cluster-signoff-2``, 84 endpoints). Open: the tiles' gate is to take
        the static test_mode in place of scan_en, which removes the path; a
-       tile change, then the tile's ECO stage and sign-off again.
+       tile change, then the tile's ECO stage and sign-off again. Flat
+       timing over both netlists finds no shift setup miss: inside the tile
+       the path ends at the input lockup latch, which lends time, where the
+       tile's view has a hard capture at the falling edge (``own-checks-3``).
      - run ``cluster-route-5``; sign-off ``slack`` in shift mode
        (``cluster-signoff-2``, fail, listed)

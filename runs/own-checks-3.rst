@@ -54,10 +54,35 @@ Flat timing
 
 ``make check-flat-timing FLAT_WORK=build/own_cluster_r2/flat`` ran after
 the cluster's sign-off, on both final netlists with the SPEF of each tile
-copy and the cluster's, from the two sign-off folders. Its lines so far::
+copy and the cluster's, from the two sign-off folders. Its lines in func::
 
   flat_timing func slow: setup -97.6 TNS -2699.5 ps 56 violating, hold 0.0 TNS 0.0 ps 0 violating, 0 unconstrained (12 more bounded by a maximum delay only) (estimate: typical-only SRAM view)
   flat_timing func fast: setup 320.1 TNS 0.0 ps 0 violating, hold -16.5 TNS -1289.2 ps 307 violating, 0 unconstrained (12 more bounded by a maximum delay only) (estimate: typical-only SRAM view)
+
+In shift and capture::
+
+  flat_timing shift slow: hops tile to tile 84 paths, setup 0.0 hold 5108.8 ps
+  flat_timing shift slow: hops top to tile 12 paths, setup 4555.5 hold 196.3 ps
+  flat_timing shift slow: hops tile to top 12 paths, setup 4566.9 hold 5111.5 ps
+  flat_timing shift slow: setup 0.0 TNS 0.0 ps 0 violating, hold 0.0 TNS 0.0 ps 0 violating, 0 unconstrained (1 more bounded by a maximum delay only) (estimate: typical-only SRAM view)
+  flat_timing shift slow: PASS
+  flat_timing shift fast: hops tile to tile 84 paths, setup 0.0 hold 5018.9 ps
+  flat_timing shift fast: hops top to tile 12 paths, setup 4742.0 hold 93.3 ps
+  flat_timing shift fast: hops tile to top 12 paths, setup 4683.7 hold 5086.7 ps
+  flat_timing shift fast: setup 0.0 TNS 0.0 ps 0 violating, hold -16.5 TNS -1289.2 ps 307 violating, 0 unconstrained (1 more bounded by a maximum delay only) (estimate: typical-only SRAM view)
+  flat_timing capture slow: setup -97.6 TNS -2699.5 ps 56 violating, hold 0.0 TNS 0.0 ps 0 violating, 0 unconstrained (13 more bounded by a maximum delay only) (estimate: typical-only SRAM view)
+  flat_timing capture fast: setup 320.1 TNS 0.0 ps 0 violating, hold -16.5 TNS -1289.2 ps 307 violating, 0 unconstrained (13 more bounded by a maximum delay only) (estimate: typical-only SRAM view)
+
+The bist mode reads as func (setup -97.6 ps at SS, hold -16.5 ps at FF on 307
+endpoints), and the check ends ``flat_timing: FAIL``.
+
+Every chain hop (R8) meets setup and hold at both corners; the tile-to-tile
+hops have no setup slack to spare (0.0 ps, the path ends at a latch that
+lends time). In shift, flat timing finds no setup miss at all, where
+sign-off fails scan_en through the tiles' gates by 635.1 ps: inside the
+tile the path ends at the input lockup latch, which lends time, while the
+tile's Liberty view makes the latch a hard capture at the falling edge.
+Sign-off's verdict stands; the difference is recorded, not used.
 
 Setup agrees with sign-off's -97.6 ps. Hold at the fast corner does not:
 flat timing finds 307 endpoints under 0, worst -16.5 ps, from the top's

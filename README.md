@@ -67,7 +67,7 @@ report, a review finding or a failing test.
 | power at the sweep | - | tile 9.79 mW, cluster 190.7 mW (178.9 mW in the macros) | `tile-signoff-5`, `cluster-signoff-2` |
 | static IR drop | tile 0.3%, cluster 2.1% | tile 0.095%, cluster 0.793% | `tile-signoff-3`, `cluster-signoff-2` |
 | IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.095% + 0.793%) = 1.110%, pass | own checks |
-| flat timing across the hierarchy (own check) | 0 | func: setup -97.6 ps (as sign-off), hold -16.5 ps at FF on 307 endpoints | own checks (`own-checks-3`) |
+| flat timing across the hierarchy (own check) | 0 | setup -97.6 ps (as sign-off), hold -16.5 ps at FF on 307 endpoints; chain hops (R8) met in shift | own checks (`own-checks-3`) |
 | mutants caught | 26 of 30, 14 of 20 | tile 29 and 20, cluster 28 and 19 | signoff `mutants` (doc/verification.rst) |
 | coverage, lines and branches | 90% | tile 100% and 99.1%, cluster 99.8% (890 of 892) and 98.4% | signoff `coverage` |
 
@@ -111,7 +111,7 @@ seen to fail on (`make test-own-checks`):
 | scan shift through every chain | `make check-scan` | pass on the tile's and the cluster's final netlists |
 | four-state reset simulation (Icarus) | `make check-reset`, `scripts/sim_reset_4state.sh` | pass on both final netlists (19 and 31 control outputs) |
 | MBIST on the cluster netlist, clean and with a fault (R3, R4) | `make check-bist` | pass on the cluster's final netlist |
-| flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | FAIL: func setup -97.6 ps as sign-off; func hold -16.5 ps at FF on 307 endpoints into the tiles' halo receivers, which sign-off through the tile's view does not see; the other modes in `runs/own-checks-3.rst` |
+| flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | FAIL: setup -97.6 ps in func, capture and bist as sign-off; hold -16.5 ps at FF on 307 endpoints into the tiles' halo receivers in every mode, which sign-off through the tile's view does not see; all 108 chain hops (R8) met, and no shift setup miss |
 | SLVT share at each level | `scripts/check_slvt.tcl` | tile 26.8%, cluster 15.8% |
 | clock insertion and skew at the port registers | `check-clocks` of each level's flow | tile pass at every corner and mode; cluster FAIL at every corner and mode (skew 117.6 ps at the slow corner, against 62.5 ps) |
 | static drop at 1.25 times the sweep power (R7) | `scripts/check_ir_margin.py` | 1.25 x (0.095% + 0.793%) = 1.110%, pass |

@@ -90,8 +90,15 @@ flat timing finds 307 endpoints under 0, worst -16.5 ps, from the top's
 receive registers (clocked at 355.0 ps inside the tile), where sign-off,
 which reads the tile's Liberty view, finds one endpoint at -3.7 ps. The tile's
 view thus reads these inputs' hold about 13 ps or more easier than the
-netlist does; why was not examined. It is a miss of this check and is
-listed with the cluster's slack.
+netlist does. A likely cause, found by reading and not yet tried: the
+tile's views are written from ``constraints/tile/views.sdc``, which has no
+on-chip-variation derate, while every sign-off mode derates cell and net
+delays by 5% either way. The tile's internal clock path to these registers
+(about 100 ps at FF) then enters the view's hold constraint without its 5%
+late derate, and the internal data path without its early one, which
+together come to the order of the gap. The fix to try is a views SDC with
+the modes' derates, new tile views, and a cluster ECO for hold against them.
+It is a miss of this check and is listed with the cluster's slack.
 
 Bad inputs
 ----------

@@ -96,8 +96,14 @@ on-chip-variation derate, while every sign-off mode derates cell and net
 delays by 5% either way. The tile's internal clock path to these registers
 (about 100 ps at FF) then enters the view's hold constraint without its 5%
 late derate, and the internal data path without its early one, which
-together come to the order of the gap. The fix to try is a views SDC with
-the modes' derates, new tile views, and a cluster ECO for hold against them.
+together come to the order of the gap. A views SDC with the modes'
+derates does not mend the view: the fast view written from it (an
+experiment in ``build/view_derate``, not committed) has the same hold
+constraints to the last digit (``halo_n_rx_data[9]`` 63.77 and 72.09 ps,
+``in_data[5]`` 67.59 and 76.15 ps), since ``write_timing_model`` leaves the
+derate out. What is left to try is a hold margin at the tiles' inputs in the
+cluster's flow SDC, so that the ECO stage adds the difference, and flat
+timing as the judge of the result.
 It is a miss of this check and is listed with the cluster's slack.
 
 Bad inputs

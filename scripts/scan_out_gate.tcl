@@ -1,9 +1,13 @@
-# scan_out gating: each scan_out port is driven by AND(chain end, scan_en) and a BUFx2 port
-# buffer, so that the port is 0 outside shift, as the RTL's tie, and known after reset, where the
-# chain's last flop and latch are not. The ANDs take scan_en through a buffer of their own, so
-# that both ports keep a buffer. Sourced after the stitch and again in the ECO stage,
-# where it mends databases stitched before: a port buffer with no AND ahead of it (cluster), an
-# AND on the port with no buffer after it (tile), or an AND on the unbuffered scan_en net.
+# scan_out gating: each scan_out port is driven by AND(chain end, enable) and a BUFx2 port
+# buffer, so that the port is 0 outside test, as the RTL's tie, and known after reset, where the
+# chain's last flop and latch are not. The enable is the input port named by
+# ::scan_out_enable_port: scan_en unless the level names another. The tile names test_mode,
+# which is static in every mode, so that no path runs from scan_en through a tile's scan_out
+# into the next tile's scan input. The ANDs take the enable through a buffer of their own, so
+# that both ports keep a buffer. Sourced after the stitch and again in the ECO stage, where it
+# mends databases stitched before: a port buffer with no AND ahead of it (cluster), an AND on
+# the port with no buffer after it (tile), an AND on the unbuffered enable net, or an enable
+# buffer on another port (the tile's, stitched on scan_en).
 
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
@@ -16,10 +20,13 @@ proc scan_out_driver {net} {
   return NULL
 }
 
-# scan_en for the gates, from a buffer of their own amid the scan_out pins, so that the long wire
-# and the twelve loads stay off the net that reaches every SE pin
+# the enable for the gates, from a buffer of their own amid the scan_out pins, so that the long
+# wire and the twelve loads stay off the port's other loads (scan_en reaches every SE pin)
+if {![info exists ::scan_out_enable_port]} { set ::scan_out_enable_port scan_en }
 set enable_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set enable_port_net [[$block findBTerm scan_en] getNet]
+set enable_bterm [$block findBTerm $::scan_out_enable_port]
+if {$enable_bterm eq "NULL"} { error "scan_out_gate: no port $::scan_out_enable_port" }
+set enable_port_net [$enable_bterm getNet]
 set enable_buffer [$block findInst scan_out_enable_buffer]
 if {$enable_buffer eq "NULL"} {
   set core [$block getCoreArea]
@@ -39,6 +46,13 @@ if {$enable_buffer eq "NULL"} {
   [$enable_buffer findITerm Y] connect [odb::dbNet_create $block scan_out_enable]
 }
 set enable_net [[$enable_buffer findITerm Y] getNet]
+# an enable buffer on another port is moved to this one
+set retied 0
+if {[[$enable_buffer findITerm A] getNet] ne $enable_port_net} {
+  [$enable_buffer findITerm A] disconnect
+  [$enable_buffer findITerm A] connect $enable_port_net
+  set retied 1
+}
 
 set gated 0
 set buffered 0
@@ -90,4 +104,4 @@ for {set c 0} {$c < 12} {incr c} {
   }
 }
 puts "scan_out_gate: $gated AND gates added, $buffered port buffers added, $moved enables moved\
-  to [$enable_buffer getName]"
+  to [$enable_buffer getName], which is on $::scan_out_enable_port[expr {$retied ? " (moved)" : ""}]"

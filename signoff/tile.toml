@@ -24,10 +24,12 @@ name = "capture"
 sdc = ["constraints/tile/drivers.sdc", "constraints/tile/capture.sdc"]
 
 # port budgets
+# Outputs not named below are scan_out alone, which leaves a lockup latch that opens on the
+# falling edge: 40% of the shift period, and 20% of the 1.25 ns period in capture.
 [[timing.port]]
 name = "*"
 input_pct = [0, 50]
-output_pct = [0, 40]
+output_pct = [0, 20]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 against = "mean"
@@ -37,6 +39,11 @@ against = "mean"
 name = "scan_in*"
 modes = ["shift"]
 input_pct = [0, 60]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0, 40]
 
 [[timing.port]]
 name = "out_*"

@@ -43,10 +43,13 @@ set_output_delay {*}$outside -max 625 $halo_outputs
 set_output_delay {*}$outside -min 0 $halo_outputs
 
 # scan
-# The chains are timed in shift. Here scan_en is low, so no flop takes what scan_in brings and
-# scan_out is held at 0 by its AND with scan_en, but both keep the data budget. scan_in keeps its setup check too,
-# into the lockup latch, so that it stays a synchronous input of clk.
+# The chains are timed in shift. Here scan_en is low, so no flop takes what scan_in brings, but
+# scan_in keeps the data budget and its setup check into the lockup latch, so that it stays a
+# synchronous input of clk. scan_out is gated by test_mode, which is high here, so it carries the
+# chain's last lockup latch, which opens on the falling edge: of the 1.25 ns period it keeps 80%
+# and leaves 20% (in shift, 60% and 40% of 10 ns). In the cluster it reaches the next tile's
+# input latch, which the cluster's sign-off times through the tiles' views.
 set_input_delay {*}$outside -max 625 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 625 [get_ports scan_out[*]]
+set_output_delay {*}$outside -max 250 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

@@ -43,9 +43,9 @@ set_output_delay {*}$outside -max 625 $halo_outputs
 set_output_delay {*}$outside -min 0 $halo_outputs
 
 # scan
-# The chains are timed in shift. Here scan_en is low, so no flop takes what scan_in brings and
-# scan_out is held at 0 by its AND with scan_en, but both keep the data budget. scan_in keeps its setup check too,
-# into the lockup latch, so that it stays a synchronous input of clk.
+# The chains are timed in shift. Here scan_en is low, so no flop takes what scan_in brings, and
+# scan_out is held at 0 by its AND with test_mode, but both keep the data budget. scan_in keeps
+# its setup check too, into the lockup latch, so that it stays a synchronous input of clk.
 set_input_delay {*}$outside -max 625 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max 625 [get_ports scan_out[*]]

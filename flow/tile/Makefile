@@ -72,7 +72,6 @@ eco: final
 	  ECO_REPORTS=$(WORK)/reports/asap7/tile/eco \
 	  $(ORFS) run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco
 	test -f $(ECO)/6_1_fill.odb
-	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # hand-off views for the cluster, one openroad session a corner

@@ -210,7 +210,9 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $count flops in $chains chains, $enables enable pins on scan_en"
 
-# scan_out held at 0 outside shift
+# scan_out held at 0 outside test mode; test_mode is static, so that scan_en has no path through
+# scan_out to the next tile
+set ::scan_out_enable_port test_mode
 source scripts/scan_out_gate.tcl
 
 # repair and stitching add cells after the grid was connected

@@ -1,23 +1,35 @@
 # Timing ECO on a routed database, run through the flow's 'run' target so that the level's
 # Liberty, layers and settings are loaded. ECO_SDC is the level's flow SDC, ECO_RESULTS the
 # variant folder that receives 6_1_fill.odb, and ECO_PRE_TCL an optional level script that
-# edits the netlist first (the tile's dropped clock pins).
+# edits the netlist first (the tile's dropped clock pins, the cluster's clock-tree ECO).
+# The repairs read the SPEF of the routed wires; a net that a repair makes has none until it is
+# routed (EST-0027), so setup repair keeps a margin at the cluster (ECO_SETUP_MARGIN in its
+# Makefile). Repairs on the global router's estimate were tried and stop with EST-0104 once the
+# level script has edited the database.
+# ECO_HOLD_CELLS names delay cells that only hold repair may use: design and setup repair run
+# without them, since a delay cell that repair_design takes for a wire buffer costs a setup path
+# over 100 ps (cluster-signoff-2).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 
-# constraints against the built tree, parasitics of the routed wires at each corner
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
+# parasitics of the routed wires at each corner, then the constraints against the built tree:
+# the port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read, so the wires come first (read before them, the tile's ECO picked another
+# register, and the final report of its variant read hold -17.6 ps at scan_en against it)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
 
-# netlist before the edits
+# netlist and placement before the edits
 set masters {}
+set locations {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
 }
 set pins {}
 foreach net [$block getNets] {
@@ -39,21 +51,47 @@ if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design_helper
-repair_timing_helper
+# design repair; ECO_MAX_WIRE_UM, which a level script may set, also buffers every longer wire
+# (the cluster's read-back had a 223 um wire from one BUFx16f at 414 ps of slew, which
+# repair_design left)
+proc eco_repair_design {} {
+  if {[info exists ::env(ECO_MAX_WIRE_UM)] && $::env(ECO_MAX_WIRE_UM) ne ""} {
+    set args [list -verbose -max_wire_length $::env(ECO_MAX_WIRE_UM)]
+    append_env_var args CAP_MARGIN -cap_margin 1
+    append_env_var args SLEW_MARGIN -slew_margin 1
+    log_cmd repair_design {*}$args
+  } else {
+    repair_design_helper
+  }
+}
+# ECO_REPAIR=0: the level script's edits alone (the cluster's clock-tree ECO, which runs as a
+# stage of its own so that the repairs then read the moved wires from the SPEF)
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0} {
+  puts "eco: no repair"
+} elseif {[info exists ::env(ECO_HOLD_CELLS)] && $::env(ECO_HOLD_CELLS) ne ""} {
+  set hold_cells [get_lib_cells $::env(ECO_HOLD_CELLS)]
+  set_dont_use $hold_cells
+  eco_repair_design
+  repair_timing_helper -setup
+  unset_dont_use $hold_cells
+  repair_timing_helper -hold
+} else {
+  eco_repair_design
+  repair_timing_helper
+}
 # an optional level script after the repairs (the cluster's delay cells for hold)
-if {[info exists ::env(ECO_POST_TCL)] && $::env(ECO_POST_TCL) ne ""} {
+if {[info exists ::env(ECO_POST_TCL)] && $::env(ECO_POST_TCL) ne "" && !([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0)} {
   source $::env(ECO_POST_TCL)
 }
 
-# what changed: new cells, resized cells, and nets whose pins differ
+# what changed: new cells, resized or moved cells, and nets whose pins differ
 set added {}
 set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
     lappend added $inst
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName] || [dict get $locations $name] ne [$inst getLocation]} {
     lappend resized $inst
   }
 }
@@ -72,7 +110,7 @@ foreach inst $resized {
   }
 }
 set touched [lsort -unique $touched]
-puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $touched] nets touched"
+puts "eco: [llength $added] cells added, [llength $resized] resized or moved, [llength $touched] nets touched"
 
 # nets that the routed database's detailed route left with markers (ECO_DRC_REPORT) go again too
 set marked 0
@@ -97,6 +135,7 @@ if {[llength $added] == 0 && [llength $resized] == 0 && [llength $touched] == 0}
   puts "eco: nothing to change, the routed database is kept"
   filler_placement $::env(FILL_CELLS)
   write_db $out/6_1_fill.odb
+  write_sdc -no_timestamp $out/6_1_fill.sdc
   exit
 }
 
@@ -185,3 +224,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $out/6_1_fill.odb
+# the constraints that the ECO ran with, for the variant's final report
+write_sdc -no_timestamp $out/6_1_fill.sdc

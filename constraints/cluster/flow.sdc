@@ -4,6 +4,12 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk -period 1250 [get_ports clk]
 set_clock_uncertainty -setup 38 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
+# Hold margin at the tiles' inputs, for the flow's repair only. A tile's Liberty view gives each
+# input a fixed hold time, which this SDC's derates do not reach; in flat timing, through the
+# tile's netlist and wires, the tile's clock and input paths take them, and hold at tile 4's halo
+# inputs read 29 ps worse than through the view (own flat timing on cluster-route-5). This pin
+# uncertainty replaces the clock's 10 ps at the tiles' clock pins, on paths that they capture.
+set_clock_uncertainty -hold 40 [get_pins {g_tile[*].u_tile/clk}]
 
 # tck
 create_clock -name tck -period 50000 [get_ports tck]
@@ -61,16 +67,16 @@ set_output_delay {*}$clk_outside -max 563 $scan_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_outputs
 set_input_delay {*}$clk_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
-# scan_en also reaches each tile's scan_out through the tile's gate, and from there the next
-# tile's scan input or a scan_out port. Only shift mode has that path (the other modes hold
-# scan_en at 0). The flow gives it eight clk periods, the 10 ns shift period, so that repair
-# does not loop on it (runs record cluster-route-5). This exception has no proof, and it is
-# wrong: in shift mode scan_en arrives at 45% of the period and the next tile's input latch
-# closes at the falling edge, and sign-off fails the path there (cluster-signoff-2, -635.1 ps).
-# It stays, listed under the cluster's slack, until the tiles' gate takes the static test_mode
-# in place of scan_en, which removes the path.
-set_multicycle_path 8 -setup -from [get_ports scan_en] -through [get_pins {g_tile*/scan_out*}]
-set_multicycle_path 7 -hold -from [get_ports scan_en] -through [get_pins {g_tile*/scan_out*}]
+# The tiles gate scan_out with the static test_mode (their ECO stage), so scan_en has no path
+# through a tile to the next one; the eight-period multicycle that the flow gave that path in
+# cluster-route-5 had no proof and is gone.
+# test_mode leaves the synchronizer for the tiles, and through each tile's gate reaches the next
+# tile's scan input, a falling-edge capture in the tile's view (-331.0 ps in one half period on
+# the global router's estimate). The path is false: u_test_mode_sync/q changes only when the TAP
+# writes the test-mode register, every sign-off mode holds it at one value (0 in func, 1 in shift,
+# capture and bist, by case analysis), and a change of mode is no shift or capture cycle. The flow
+# leaves test_mode free only so that repair sees the paths of both values.
+set_false_path -from [get_pins {u_test_mode_sync/q*/CLK}] -through [get_pins {g_tile[*].u_tile/scan_out[*]}]
 
 # test access port
 set tck_outside [at_mean_arrival tck]

@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth synth-netlist placed-db floorplan place cts route finish eco views check-clocks ir-floorplan \
+.PHONY: synth synth-netlist placed-db floorplan place cts route finish eco-clock eco views check-clocks ir-floorplan \
   place-timing image
 
 # synthesis ends at the netlist, which needs no view of the tile
@@ -38,16 +38,37 @@ floorplan place cts route finish:
 # timing ECO on the routed database, as the eco variant; the flow's run target pipes its log
 # through tee, so the result file is the test of success
 ECO = $(WORK)/results/asap7/cluster/eco
-eco: finish
+ECO_CLOCK = $(WORK)/results/asap7/cluster/eco_clock
+# Setup repair in the ECO stage keeps this margin (ps): the nets that it makes have no parasitics
+# until they are routed (EST-0027).
+ECO_SETUP_MARGIN ?= 25
+
+# clock-tree ECO on the routed database (flow/cluster/clock_eco.tcl), routed and extracted as a
+# variant of its own, so that the timing ECO reads the moved clock wires from its SPEF
+eco-clock: finish
+	rm -f $(ECO_CLOCK)/6_1_fill.odb
+	mkdir -p $(ECO_CLOCK) $(WORK)/reports/asap7/cluster/eco_clock $(WORK)/logs/asap7/cluster/eco_clock
+	ECO_SDC=constraints/cluster/flow.sdc ECO_PRE_TCL=$(HOOKS)/clock_eco.tcl ECO_REPAIR=0 \
+	  ECO_RESULTS=$(ECO_CLOCK) \
+	  ECO_DRC_REPORT=$(WORK)/reports/asap7/cluster/base/5_route_drc.rpt \
+	  ECO_REPORTS=$(WORK)/reports/asap7/cluster/eco_clock \
+	  $(ORFS) run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco_clock
+	test -f $(ECO_CLOCK)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco_clock do-6_report
+	cp $(ECO_CLOCK)/6_1_fill.sdc $(ECO_CLOCK)/6_final.sdc
+
+# timing ECO on the clock ECO's database, as the eco variant
+eco: eco-clock
 	rm -f $(ECO)/6_1_fill.odb
 	mkdir -p $(ECO) $(WORK)/reports/asap7/cluster/eco $(WORK)/logs/asap7/cluster/eco
 	ECO_SDC=constraints/cluster/flow.sdc ECO_PRE_TCL=$(HOOKS)/eco_setup.tcl ECO_RESULTS=$(ECO) \
+	  ECO_HOLD_CELLS="*/HB*_ASAP7_75t_*" \
 	  ECO_POST_TCL=scripts/hold_delay_cells.tcl ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
-	  ECO_DRC_REPORT=$(WORK)/reports/asap7/cluster/base/5_route_drc.rpt \
+	  ECO_DRC_REPORT=$(WORK)/reports/asap7/cluster/eco_clock/6_eco_drc.rpt \
 	  ECO_REPORTS=$(WORK)/reports/asap7/cluster/eco \
-	  $(ORFS) run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco
+	  $(ORFS) FLOW_VARIANT=eco_clock run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco \
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
 	test -f $(ECO)/6_1_fill.odb
-	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # hand-off views, one openroad session a corner

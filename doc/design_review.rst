@@ -163,29 +163,84 @@ its status is kept in the README's results table and in the pending lists.
      - Repair of slew, capacitance and setup after global routing
        (``flow/cluster/grt_repair.tcl``) took the path to -16.4 ps before
        detailed routing; the ECO stage repairs the rest on the routed
-       database. The ECO database still misses by 97.6 ps at SS in sign-off
-       (``cluster-signoff-2``, 45 endpoints), where the flow read +1.8 ps.
-       Open: a register stage in the read-back removes the path's length;
-       the read-back is a configuration access of no throughput, so one more
-       cycle costs nothing but an RTL change after freeze, which this result
-       now calls for.
-     - run ``cluster-route-5``; sign-off ``slack`` (``cluster-signoff-2``,
-       fail, listed)
+       database. The ECO database of ``cluster-route-5`` missed by 97.6 ps at
+       SS in sign-off (``cluster-signoff-2``, 45 endpoints), where the flow
+       read +1.8 ps. Read path by path (``cluster-route-6``), the 100 ps
+       came from the ECO stage itself, not from the read-back's length: a
+       wire buffer that repair_design had made of a delay cell
+       (``HB1xp67``, 147.6 ps and 359 ps of slew), a hold delay cell at the
+       endpoint (106.3 ps) and a launch register clocked 104 ps after the
+       capture register by a tree buffer standing 129 um from its loads
+       (row P6). The ECO stage now gives the delay cells to hold repair
+       alone, runs the clock-tree ECO as a stage of its own first, and keeps
+       a setup margin of 25 ps for the nets that it makes, which have no
+       parasitics until routed. The register stage in the read-back (an RTL
+       change after freeze) was not made.
+     - runs ``cluster-route-5``, ``cluster-route-6``; sign-off ``slack``
+       (the sign-off after ``cluster-route-6``)
    * - P5
      - With the scan_out gate in the tile, scan_en reaches the next tile's
        scan input through a tile's scan_out. The flow SDC, which leaves
        scan_en free, timed that path in one 1.25 ns period (-238.1 ps at
        placement), although only shift mode, at 10 ns, has it.
      - high
-     - The flow SDC gives the path eight clk periods so that repair does not
-       loop on it. That relaxation is wrong: in shift mode scan_en arrives at
-       45% of the 10 ns period and the next tile's input latch closes at the
-       falling edge, and sign-off fails the path by 635.1 ps at SS
-       (``cluster-signoff-2``, 84 endpoints). Open: the tiles' gate is to take
-       the static test_mode in place of scan_en, which removes the path; a
-       tile change, then the tile's ECO stage and sign-off again. Flat
-       timing over both netlists finds no shift setup miss: inside the tile
-       the path ends at the input lockup latch, which lends time, where the
-       tile's view has a hard capture at the falling edge (``own-checks-3``).
-     - run ``cluster-route-5``; sign-off ``slack`` in shift mode
-       (``cluster-signoff-2``, fail, listed)
+     - The flow SDC had given the path eight clk periods so that repair does
+       not loop on it. That relaxation was wrong: in shift mode scan_en
+       arrives at 45% of the 10 ns period and the next tile's input latch
+       closes at the falling edge, and sign-off failed the path by 635.1 ps
+       at SS (``cluster-signoff-2``, 84 endpoints). The tiles' scan_out gate
+       now takes the static test_mode in place of scan_en (the tile's ECO
+       stage moves the gate's enable buffer; the stitch places it so), which
+       removes the path, and the multicycle is gone. Outside test mode the
+       ports are still held at 0. In capture, where test_mode is high, the
+       port now carries the last lockup latch, which opens on the falling
+       edge; the tile's capture SDC gives scan_out 20% of the period (80% to
+       the tile), and the cluster times the hop through the views. The flow
+       SDC, which leaves test_mode free, declares the path from the
+       test-mode synchronizer through the tiles' scan_out false (-331.0 ps
+       in half a period): the synchronizer's output changes only when the
+       TAP writes the test-mode register, and every sign-off mode holds it
+       at one value. That exception rests on the test protocol (scan_en
+       rises only after test_mode has settled, many clk periods after the
+       TAP write); no bench asserts it, since no bench runs scan through the
+       TAP, and it is listed here as an assumption. It is in the flow's SDC
+       alone; sign-off's modes hold test_mode by case analysis. Flat timing over both netlists found no shift setup
+       miss before the change either: inside the tile the path ends at the
+       input lockup latch, which lends time, where the tile's view has a
+       hard capture at the falling edge (``own-checks-3``).
+     - runs ``cluster-route-5``, ``tile-signoff-6``; sign-off ``slack`` in
+       shift mode (the sign-off after ``cluster-route-6``)
+   * - P6
+     - The tree builder clusters the register tree's sinks over the whole
+       core, tiles and SRAMs included, and the legalizer moves a buffer that
+       it put over a macro to the nearest free row: in ``cluster-route-5``
+       nine tree buffers stood 60 to 131 um from all of their loads, five in
+       the channel between tiles 0 and 1 at x = 118 um, and a wire buffer
+       that repair had put on a clock net drove eight leaves 83 um away. Their
+       registers were clocked up to 100 ps after the rest.
+     - high
+     - A clock-tree ECO (``flow/cluster/clock_eco.tcl``), a stage of its own
+       on the routed database before the timing ECO: a tree buffer far from
+       its loads moves to their centre (or beside the nearest load where the
+       centre lies on a macro and the loads are close together), a buffer
+       whose loads span over 100 um gets a twin for the further half, and a
+       register clock pin on an inner net moves to the nearest leaf net. On
+       the global router's estimate the port registers' arrivals went from
+       -49 / +89 ps about their mean to -45 / +62 ps.
+     - run ``cluster-route-6``; sign-off ``clocks`` (the sign-off after ``cluster-route-6``);
+       own ``check-clocks``
+   * - P7
+     - A tile's Liberty view gives each input a fixed hold time. The top's
+       derates (5% either way in every sign-off mode) do not reach it, while
+       in flat timing the tile's own clock and input paths take them: at
+       tile 4's halo inputs flat timing read hold 29 ps worse than sign-off
+       through the view (-16.5 ps at FF on 307 endpoints, ``own-checks-3``).
+       A view written with the derates in its SDC has the same hold times
+       (write_timing_model leaves them out).
+     - medium
+     - The cluster's flow SDC puts a hold uncertainty of 40 ps (in place of
+       the clock's 10 ps) on the tiles' clock pins, for paths that the tiles
+       capture, so that the ECO's hold repair leaves the margin; sign-off's
+       SDCs are unchanged. Judged by flat timing.
+     - own ``check-flat-timing`` after ``cluster-route-6``; sign-off ``slack``
+       (the sign-off after ``cluster-route-6``)

@@ -243,3 +243,21 @@ the run did not reach the stage that gives the figure.
      - -
      - -
      - -
+   * - ``cluster-route-6``
+     - cluster, RTL at freeze
+     - clock-tree ECO and timing ECO stages, GDS
+     - +21.6 (func, SS, own STA before sign-off)
+     - 0
+     - +3.2 (func, FF, own STA)
+     - 0
+     - 0 after 5 rounds (each stage)
+     - -
+   * - ``tile-signoff-6``
+     - tile, depth 8
+     - ECO (scan_out gated by test_mode) and sign-off
+     - met
+     - 0
+     - -17.3 (shift, SS; first sign-off, stopped after timing)
+     - 0
+     - 0
+     - -

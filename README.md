@@ -14,21 +14,29 @@ TAP. The chip carries 48 copies of the cluster.
 
 The routed tile (run `tile-signoff-3`, before its ECO stage, window depth 8), with cells coloured by
 unit: the four elements in the middle and east, the halo units in the west
-third. The placed cluster, with tiles and macros as boxes and the top's cells coloured by unit, is in `doc/images/cluster_placed.png` (the ECO database of run `cluster-route-5`, fill left out).
+third. The placed cluster, with tiles and macros as boxes and the top's cells coloured by unit, is in `doc/images/cluster_placed.png` (the ECO database of run `cluster-route-5`, fill left out; the ECO of `cluster-route-6` moved 24 clock buffers and added about 640 cells to it).
 
-**Status: the tile is signed off; the cluster is not.** The tile's ECO
-database passes sign-off in every mode (`tile-signoff-5`, SIGNOFF PASS, 27
-checks). The cluster was rebuilt from synthesis on the RTL at freeze
-(`cluster-route-5`) and signed off on its ECO database (`cluster-signoff-2`,
-SIGNOFF FAIL, 26 checks pass, rtl, equiv, crossings, DRC, LVS, IR, power and
-levels among them). It misses on setup in the read-back paths (-97.6 ps at
-SS), on setup in shift from scan_en through the tiles' scan_out gates
-(-635.1 ps), on one hold endpoint (-3.7 ps at FF), on slew at 32 pins, and on
-clock skew at its port registers (81.9 ps from the mean against 62.5 ps) and
-clock-pin slew at two pins. The causes and the fixes that they call for (a
-read-back register stage, a scan_out gate on the static test mode, a clock
-tree ECO) are in the run record and in the design review's rows P4 and P5;
-every miss stands in `signoff/pending` with its figure.
+**Status: neither level is signed off at this commit.** The tile's ECO
+database of `tile-signoff-5` passed sign-off in every mode (SIGNOFF PASS, 27
+checks). Its scan_out gates then moved from scan_en to the static test_mode
+(design review P5), because through them scan_en reached the next tile's
+input latch, which the cluster's sign-off failed in shift (-635.1 ps,
+`cluster-signoff-2`). The tile's ECO stage ran again with that change
+(`tile-signoff-6`); its first sign-off failed on one hold endpoint (scan_en
+to an SE pin, -17.3 ps at SS in shift), which the ECO stage now mends with a
+delay cell on scan_en, and the sign-off of that database was running at this
+commit.
+The cluster's ECO database of `cluster-route-5` failed sign-off
+(`cluster-signoff-2`: setup -97.6 ps in the read-back, the shift path above,
+hold -3.7 ps at one endpoint, 32 pins over slew, port skew 81.9 ps, clock-pin
+slew at two pins). Read path by path, the read-back miss came from the ECO
+stage itself and from a clock tree with buffers legalized far from their
+loads (design review P4, P6). The cluster's ECO now runs in two stages, a
+clock-tree ECO and a timing ECO on its extracted wires (`cluster-route-6`);
+an own STA run in func mode on its database reads setup +21.6 ps at SS and
+hold +3.2 ps at FF, with 22 pins over the slew limit behind new hold cells
+and wires, and its sign-off was running at this commit. Every miss of `cluster-signoff-2` stands in `signoff/pending`
+with its figure until a sign-off of the new database judges it.
 
 ## RTL freeze
 

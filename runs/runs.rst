@@ -254,10 +254,10 @@ the run did not reach the stage that gives the figure.
      - -
    * - ``tile-signoff-6``
      - tile, depth 8
-     - ECO (scan_out gated by test_mode) and sign-off
+     - ECO (scan_out gated by test_mode) and sign-off (PASS)
      - met
      - 0
-     - -17.3 (shift, SS; first sign-off, stopped after timing)
+     - +5.7 (FF); the first sign-off, before the scan_en delay cell, -17.3 (shift, SS)
      - 0
-     - 0
-     - -
+     - 0 (DRC and LVS pass)
+     - 4,002.9

@@ -78,6 +78,37 @@ pass (12 chains of 385 to 386 flops), SLVT 26.8%, four-state reset pass (19
 outputs), scan shift pass through all 12 chains, port registers pass at every
 corner and mode (31.3 ps at the slow corner).
 
-``signoff run signoff/tile.toml -j 5 --record`` on it was running at this
-commit; its first finished checks passed, slack (45 of 45 items) and
-electrical among them.
+``signoff run signoff/tile.toml -j 5 --record`` on it (25 min, beside the
+cluster's sign-off)::
+
+  PASS  slack        45 of 45 items passed, 192 s
+  PASS  clocks       15 of 15 items passed, 1036 s
+  PASS  sdc          29 of 29 items passed, 1037 s
+  PASS  drc          3 of 3 items passed, 1513 s
+  SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``tile-signoff-5``
+     - this run
+   * - hold, worst mode and corner
+     - +5.0 ps
+     - +5.7 ps (FF; +11.5 ps at SS)
+   * - setup
+     - met
+     - met
+   * - power at the sweep, static drop
+     - 9.79 mW, 0.095%
+     - 9.79 mW, 0.095%
+   * - utilization, cell area
+     - 62.7%, 4,003.3 um2
+     - 62.7%, 4,002.9 um2
+   * - clock skew, port skew, clock-pin slew
+     - 34.8, 21.0, 18.5 ps
+     - 34.8, 21.0, 18.6 ps
+
+The sdc check passed the capture budget of 20% for scan_out. These are the
+views and the GDS that the cluster's sign-off after ``cluster-route-6``
+read.

@@ -16,17 +16,13 @@ The routed tile (run `tile-signoff-3`, before its ECO stage, window depth 8), wi
 unit: the four elements in the middle and east, the halo units in the west
 third. The placed cluster, with tiles and macros as boxes and the top's cells coloured by unit, is in `doc/images/cluster_placed.png` (the ECO database of run `cluster-route-5`, fill left out; the ECO of `cluster-route-6` moved 24 clock buffers and added about 640 cells to it).
 
-**Status: neither level is signed off at this commit.** The tile's ECO
-database of `tile-signoff-5` passed sign-off in every mode (SIGNOFF PASS, 27
-checks). Its scan_out gates then moved from scan_en to the static test_mode
-(design review P5), because through them scan_en reached the next tile's
-input latch, which the cluster's sign-off failed in shift (-635.1 ps,
-`cluster-signoff-2`). The tile's ECO stage ran again with that change
-(`tile-signoff-6`); its first sign-off failed on one hold endpoint (scan_en
-to an SE pin, -17.3 ps at SS in shift), which the ECO stage now mends with a
-delay cell on scan_en, and the sign-off of that database was running at this
-commit.
-The cluster's ECO database of `cluster-route-5` failed sign-off
+**Status: the tile is signed off; the cluster is not.** The tile's scan_out
+gates moved from scan_en to the static test_mode (design review P5), because
+through them scan_en reached the next tile's input latch, which the
+cluster's sign-off failed in shift (-635.1 ps, `cluster-signoff-2`). The
+tile's ECO stage ran again with that change and a delay cell on scan_en, and
+its database passes sign-off in every mode (`tile-signoff-6`, SIGNOFF PASS,
+27 checks). The cluster's ECO database of `cluster-route-5` failed sign-off
 (`cluster-signoff-2`: setup -97.6 ps in the read-back, the shift path above,
 hold -3.7 ps at one endpoint, 32 pins over slew, port skew 81.9 ps, clock-pin
 slew at two pins). Read path by path, the read-back miss came from the ECO
@@ -53,26 +49,26 @@ report, a review finding or a failing test.
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | sustained updates per cycle | at least 6.0 | 6.15 | signoff `bench`, cluster run `workload` |
-| tile latency, input to output register | at most 16 cycles | 15 | signoff `bench`, `tile-signoff-5` |
+| tile latency, input to output register | at most 16 cycles | 15 | signoff `bench`, `tile-signoff-6` |
 | bank loop, read address to macro write | at most 26 cycles | 22 (asserted in `katla_bank`) | signoff `bench`, cluster bench |
-| tile cells | planned 26,000, ceiling 52,000 | 26,146 synthesized, 27,049 placed with taps and buffers | `tile-signoff-5` |
+| tile cells | planned 26,000, ceiling 52,000 | 26,146 synthesized, 27,043 placed with taps and buffers | `tile-signoff-6` |
 | top cells | planned 18,000, ceiling 36,000 | 25,009 synthesized (24,985 in sign-off's count), 30,487 after the ECO stage | `cluster-route-5`, `cluster-signoff-2` |
-| tile utilization | 60% | 62.7% routed | `tile-signoff-5` |
+| tile utilization | 60% | 62.7% routed | `tile-signoff-6` |
 | tile outline | 1.4 wide for 1 tall | core 94.88 by 67.77 um (1.400), held since `tile-route-2` | own floorplan check |
 | cluster outline | two rows of four, channels at most 12 um | 448.0 by 243.6 um, widest channel 12.000 um | own cluster floorplan check |
-| tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode, hold +5.0 ps | `tile-signoff-5` |
+| tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode, hold +5.7 ps | `tile-signoff-6` |
 | cluster sign-off slack, four modes | 0 | setup -97.6 ps (func, capture, bist at SS), -635.1 ps (shift at SS); hold -3.7 ps (FF) | `cluster-signoff-2` |
 | cluster clocks | sign-off's bars | port skew 81.9 ps against 62.5 ps; clock-pin slew 167.2 ps at TT on 2 pins | `cluster-signoff-2` |
 | routing | no overflow, clean | tile 0 markers; cluster 0 overflow, 0 markers after 7 rounds, 0 after the ECO stage's 6 | `tile-signoff-3`, `cluster-route-5` |
 | DRC and LVS | clean | tile pass; cluster LVS pass, DRC pass on 225 of the die's 1,125 windows | `tile-signoff-3`, `cluster-signoff-2` |
-| tile clock | slew within sign-off's bar | skew 34.8 ps, port skew 21.0 ps, clock-pin slew 18.5 ps | `tile-signoff-5` |
-| tile port registers (own check) | spread at most 62.5 ps | pass at every corner and mode | `tile-signoff-3` (own checks) |
+| tile clock | slew within sign-off's bar | skew 34.8 ps, port skew 21.0 ps, clock-pin slew 18.6 ps | `tile-signoff-6` |
+| tile port registers (own check) | spread at most 62.5 ps | pass at every corner and mode (31.3 ps at the slow corner) | `tile-signoff-6` (own checks) |
 | SLVT share | at most 35% of cells | tile 26.8% (routed), cluster 15.8% (ECO database) | own checks |
 | scan chains | 12, lengths within 2% | tile 385 to 386 flops; cluster 3,476 to 3,486 (0.29%), ECO database | own checks |
 | scan shift simulation | every chain | pass on the routed tile and the cluster's ECO netlist | own checks |
 | memory BIST simulation | clean and faulty, every macro | pass on the cluster's ECO netlist (R3, R4) | own checks |
 | four-state reset simulation | no control output unknown | tile pass (19 outputs); cluster pass (31 outputs, ECO netlist) | own checks |
-| power at the sweep | - | tile 9.79 mW, cluster 190.7 mW (178.9 mW in the macros) | `tile-signoff-5`, `cluster-signoff-2` |
+| power at the sweep | - | tile 9.79 mW, cluster 190.7 mW (178.9 mW in the macros) | `tile-signoff-6`, `cluster-signoff-2` |
 | static IR drop | tile 0.3%, cluster 2.1% | tile 0.095%, cluster 0.793% | `tile-signoff-3`, `cluster-signoff-2` |
 | IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.095% + 0.793%) = 1.110%, pass | own checks |
 | flat timing across the hierarchy (own check) | 0 | setup -97.6 ps (as sign-off), hold -16.5 ps at FF on 307 endpoints; chain hops (R8) met in shift | own checks (`own-checks-3`) |

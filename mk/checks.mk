@@ -29,8 +29,10 @@ SCAN_CHAINS ?= $(SCAN_RESULTS)/scan_chains.txt
 SCAN_TILE_ODB ?= $(TILE_RESULTS)/6_final.odb
 SCAN_TILE_NETLIST = $(SIM_CHECKS)/scan/cluster/katla_tile.v
 SCAN_EXTRA_tile =
+# the tiles' scan_out gates take test_mode, which the cluster's test-mode synchronizer gives them;
+# sign-off's shift mode holds it on by case analysis, and so does the bench
 SCAN_EXTRA_cluster = --tile-chains $(TILE_RESULTS)/scan_chains.txt \
-  --extra $(SCAN_TILE_NETLIST) tb/fakeram_256x64.sv
+  --extra $(SCAN_TILE_NETLIST) tb/fakeram_256x64.sv --hold-register u_test_mode_sync/q=1
 
 check-scan:
 ifeq ($(SCAN_LEVEL),cluster)

@@ -20,6 +20,10 @@ parser.add_argument("--tile-chains", help="the tile's scan_chains.txt, for a lev
 parser.add_argument("--tiles", type=int, default=8)
 parser.add_argument("--extra", nargs="*", default=[], help="more models: hardened blocks, macros")
 parser.add_argument("--work", required=True)
+parser.add_argument("--hold-register", nargs="*", default=[], metavar="INSTANCE=VALUE",
+                    help="registers whose output the bench forces, as sign-off's shift mode holds them by "
+                         "case analysis (the cluster's test-mode synchronizer, which the TAP held in reset "
+                         "would leave at 0)")
 args = parser.parse_args()
 
 work = pathlib.Path(args.work)
@@ -95,6 +99,24 @@ with open(work / "scan_in.mem", "w") as memory:
 
 # held inputs: shift mode, resets inactive, the TAP held in reset
 held = {"scan_en": 1, "test_mode": 1, "rst_n": 1, "trst_n": 0}
+
+# held registers: the net on the register's Q (the value) or QN (its inverse) is forced
+forces = []
+for entry in args.hold_register:
+    instance, _, value = entry.partition("=")
+    if value not in ("0", "1"):
+        fail(f"--hold-register {entry}: the value is 0 or 1")
+    cells = re.findall(r"^\s*(\S+)\s+\\%s\S*\s+\((.*?)\);" % re.escape(instance), module.group(0), re.S | re.M)
+    cells = [(cell, body) for cell, body in cells if re.search(r"\.QN?\(", body)]
+    if len(cells) != 1:
+        fail(f"--hold-register {entry}: {len(cells)} registers named {instance}* in {netlist}")
+    cell, body = cells[0]
+    pin = re.search(r"\.(QN?)\(\s*(\\\S+ |[^)\s]+)\s*\)", body)
+    if not pin:
+        fail(f"--hold-register {entry}: no net on the output of {instance}")
+    forced = int(value) ^ (pin.group(1) == "QN")
+    forces.append(f"  initial force dut.{pin.group(2).rstrip()} = 1'b{forced};")
+    print(f"SCAN {args.top}: {instance} ({cell}) held at {value}, its {pin.group(1)} net {pin.group(2).strip()} forced to {forced}")
 declarations = []
 connections = []
 for direction, name, width in ports:
@@ -120,6 +142,7 @@ module sim_scan_shift_bench;
   );
 
   always #({PERIOD_NS / 2}) clk = ~clk;
+{chr(10).join(forces)}
 
   // scan_in changes just after the falling edge; scan_out is read at the end of the low phase,
   // when the output lockup latch passes the last flop and the next rising edge has not come

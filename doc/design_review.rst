@@ -175,9 +175,12 @@ its status is kept in the README's results table and in the pending lists.
        alone, runs the clock-tree ECO as a stage of its own first, and keeps
        a setup margin of 25 ps for the nets that it makes, which have no
        parasitics until routed. The register stage in the read-back (an RTL
-       change after freeze) was not made.
+       change after freeze) was not made. Sign-off of the new database:
+       setup +21.6 ps at SS, slack passes in every mode
+       (``cluster-signoff-3``); 25 pins over the slew limit remain behind the
+       ECO's new hold cells and wires (open).
      - runs ``cluster-route-5``, ``cluster-route-6``; sign-off ``slack``
-       (the sign-off after ``cluster-route-6``)
+       (``cluster-signoff-3``)
    * - P5
      - With the scan_out gate in the tile, scan_en reaches the next tile's
        scan input through a tile's scan_out. The flow SDC, which leaves
@@ -207,9 +210,12 @@ its status is kept in the README's results table and in the pending lists.
        alone; sign-off's modes hold test_mode by case analysis. Flat timing over both netlists found no shift setup
        miss before the change either: inside the tile the path ends at the
        input lockup latch, which lends time, where the tile's view has a
-       hard capture at the falling edge (``own-checks-3``).
+       hard capture at the falling edge (``own-checks-3``). After the
+       change, sign-off reads shift setup +839.9 ps at SS
+       (``cluster-signoff-3``), and the tile passes sign-off in every mode
+       (``tile-signoff-6``).
      - runs ``cluster-route-5``, ``tile-signoff-6``; sign-off ``slack`` in
-       shift mode (the sign-off after ``cluster-route-6``)
+       shift mode (``cluster-signoff-3``)
    * - P6
      - The tree builder clusters the register tree's sinks over the whole
        core, tiles and SRAMs included, and the legalizer moves a buffer that
@@ -226,8 +232,10 @@ its status is kept in the README's results table and in the pending lists.
        whose loads span over 100 um gets a twin for the further half, and a
        register clock pin on an inner net moves to the nearest leaf net. On
        the global router's estimate the port registers' arrivals went from
-       -49 / +89 ps about their mean to -45 / +62 ps.
-     - run ``cluster-route-6``; sign-off ``clocks`` (the sign-off after ``cluster-route-6``);
+       -49 / +89 ps about their mean to -45 / +62 ps. Sign-off: port skew
+       81.9 to 73.0 ps at SS, still over 62.5 ps, and one clock pin at 77 ps
+       of slew at TT (open, ``cluster-signoff-3``).
+     - run ``cluster-route-6``; sign-off ``clocks`` (``cluster-signoff-3``);
        own ``check-clocks``
    * - P7
      - A tile's Liberty view gives each input a fixed hold time. The top's
@@ -241,6 +249,11 @@ its status is kept in the README's results table and in the pending lists.
      - The cluster's flow SDC puts a hold uncertainty of 40 ps (in place of
        the clock's 10 ps) on the tiles' clock pins, for paths that the tiles
        capture, so that the ECO's hold repair leaves the margin; sign-off's
-       SDCs are unchanged. Judged by flat timing.
-     - own ``check-flat-timing`` after ``cluster-route-6``; sign-off ``slack``
-       (the sign-off after ``cluster-route-6``)
+       SDCs are unchanged. Judged by flat timing, it did not work: flat hold
+       reads -20.7 ps at FF on 359 endpoints (``own-checks-4``), and through
+       the view the worst of them reads +10.0 ps, the ECO's own margin, not
+       the 40 ps asked for. Why the repair stopped there was not found. Not
+       tried: a hold uncertainty in the tile's views SDC, if
+       write_timing_model carries it into the hold times. Open.
+     - own ``check-flat-timing`` (``own-checks-4``); sign-off ``slack``
+       (``cluster-signoff-3``)

@@ -261,3 +261,21 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0 (DRC and LVS pass)
      - 4,002.9
+   * - ``cluster-signoff-3``
+     - cluster, RTL at freeze
+     - sign-off of the ECO database of ``cluster-route-6`` (FAIL: slack on a stale pending row, levels read beside the tile's run; open: clocks, electrical; the four again with the list updated: slack and levels pass, clocks and electrical open)
+     - +21.6 (func, SS); +839.9 (shift, SS)
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4,341.8 (top cells)
+   * - ``own-checks-4``
+     - tile and cluster
+     - own checks on both ECO databases
+     - flat: +8.4 (func, SS), -198.5 (capture, SS)
+     - -
+     - flat: -20.7 (FF, 359 endpoints)
+     - -
+     - -
+     - -

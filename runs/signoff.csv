@@ -1,28 +1,28 @@
 name,figure,value
 cluster,bench_updates_per_cycle,6.1502
-cluster,cell_area_um2,4320.51
+cluster,cell_area_um2,4341.81
 cluster,core_area_um2,107613
 cluster,die_area_um2,109162
 cluster,excepted_endpoints,2792
 cluster,exceptions,63
-cluster,hold_slack_ns,-0.00365
+cluster,hold_slack_ns,0.00324
 cluster,max_delays_ns,56.25
 cluster,period_ns,1.25
-cluster,power_mw,190.743
-cluster,setup_slack_ns,-0.635065
+cluster,power_mw,112.364
+cluster,setup_slack_ns,0.021568
 cluster,synth_cells,24985
 cluster,timed_endpoints,55090
-cluster,wire_length_um,534752
+cluster,wire_length_um,538054
 tile,bench_tile_latency_cycles,15
-tile,cell_area_um2,4003.3
+tile,cell_area_um2,4002.88
 tile,core_area_um2,6429.88
 tile,die_area_um2,6785.87
 tile,excepted_endpoints,0
 tile,exceptions,5
-tile,hold_slack_ns,0.004982
+tile,hold_slack_ns,0.005691
 tile,period_ns,1.25
-tile,power_mw,9.78775
+tile,power_mw,9.78714
 tile,setup_slack_ns,0
 tile,synth_cells,26146
-tile,timed_endpoints,33248
-tile,wire_length_um,116033
+tile,timed_endpoints,33260
+tile,wire_length_um,116015

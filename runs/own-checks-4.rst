@@ -87,3 +87,14 @@ corners.
   SE is scan_en), which is not done.
 
 The check ends ``flat_timing: FAIL``.
+
+Bad inputs
+----------
+
+``make test-own-checks`` (13 min, on the databases above) ended with exit 0:
+every check failed on its bad input with the expected line, among them the
+tile's floorplan, routing, supply, SLVT and port-register cases, the
+four-state reset and scan shift cases on the tile, every cluster floorplan,
+scan and lockup case, the flat timing check on an unlinked tile netlist and
+the BIST netlist check with a wrong first failing address and with a fault
+that it must not pass.

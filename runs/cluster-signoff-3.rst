@@ -46,8 +46,11 @@ their own::
   PASS  levels       1 of 1 items passed, 0 s
   SIGNOFF PARTIAL cluster (not signed off): 2 passed; open: clocks, electrical; not run: ...
 
-The full run's other checks are unchanged by the pending list, so a full run
-with it would read SIGNOFF OPEN; that run was not made in this session.
+A full run with the updated list followed (``signoff run signoff/cluster.toml
+-j 10 --record``, 52m37.172s, beside the own checks' bad inputs)::
+
+  PASS  drc          3 of 3 items passed, 3144 s
+  SIGNOFF OPEN cluster (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1

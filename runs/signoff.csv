@@ -8,7 +8,7 @@ cluster,exceptions,63
 cluster,hold_slack_ns,0.00324
 cluster,max_delays_ns,56.25
 cluster,period_ns,1.25
-cluster,power_mw,112.364
+cluster,power_mw,190.661
 cluster,setup_slack_ns,0.021568
 cluster,synth_cells,24985
 cluster,timed_endpoints,55090

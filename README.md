@@ -30,12 +30,11 @@ from a clock tree with buffers legalized far from their loads (design review
 P4, P6). The cluster's ECO now runs in two stages, a clock-tree ECO and a
 timing ECO on its extracted wires (`cluster-route-6`), and sign-off of that
 database (`cluster-signoff-3`) passes slack in every mode (setup +21.6 ps at
-SS, +839.9 ps in shift, hold +3.2 ps at FF); 25 checks pass. It is
+SS, +839.9 ps in shift, hold +3.2 ps at FF). A full run with the updated pending list reads SIGNOFF OPEN: 27 checks pass, and it is
 open on electrical (25 pins over the slew limit at SS behind the ECO's new
 hold cells and wires) and clocks (port skew 73.0 ps against 62.5 ps, one
 clock pin at 77 ps of slew at TT), both in `signoff/pending` with their
-figures; a rerun of those checks with the updated list reads OPEN for them
-and PASS for slack and levels. The own flat timing still fails (hold at FF
+figures. The own flat timing still fails (hold at FF
 into tile 4's halo inputs, and a capture-mode hop; `own-checks-4`).
 
 ## RTL freeze

@@ -34,7 +34,8 @@ check-flat-timing:
 	done; \
 	if [ $$status = 0 ]; then echo "flat_timing: PASS"; else echo "flat_timing: FAIL"; exit 1; fi
 
-# the check must fail on a tile netlist with a cell that no library holds, and name it
+# the check must fail on a tile netlist with a cell that no library holds, and name it; and in
+# capture with scan_en left free it must refuse to set the scan hops false
 FLAT_BAD = $(FLAT_WORK)/bad
 test-flat-timing:
 	rm -rf $(FLAT_BAD)
@@ -47,3 +48,10 @@ test-flat-timing:
 	grep -m1 'module DLLx1_ASAP7_75t_missing not found for instance' $(FLAT_BAD)/unlinked.log
 	grep -m1 'flat_timing func slow: katla_cluster does not link' $(FLAT_BAD)/unlinked.log
 	grep -m1 'flat_timing func slow: FAIL' $(FLAT_BAD)/unlinked.log
+	sed -f tests/cases/flat_capture_scan_en_free.sed constraints/cluster/capture.sdc > $(FLAT_BAD)/capture.sdc
+	! cmp -s constraints/cluster/capture.sdc $(FLAT_BAD)/capture.sdc
+	FLAT_MODE=capture FLAT_CORNER=slow FLAT_LIBERTY="$(call flat_liberty,WC)" FLAT_SDC=$(FLAT_BAD)/capture.sdc \
+	  FLAT_TILE=$(FLAT_TILE) FLAT_CLUSTER=$(FLAT_CLUSTER) FLAT_REPORTS=$(FLAT_BAD)/reports_capture \
+	  $(FLAT_RUN) > $(FLAT_BAD)/scan_en_free.log 2>&1 || true
+	grep -m1 'flat_timing capture slow: scan hop in capture: .* and its SE is not held at 0' $(FLAT_BAD)/scan_en_free.log
+	grep -m1 'flat_timing capture slow: FAIL' $(FLAT_BAD)/scan_en_free.log

@@ -22,6 +22,7 @@ set cluster_netlist $::env(FLAT_CLUSTER)/layout/final.v
 set cluster_spef $::env(FLAT_CLUSTER)/parasitics/$spef_name.spef
 set sram_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 set sdc_file constraints/cluster/$mode.sdc
+if {[info exists ::env(FLAT_SDC)]} { set sdc_file $::env(FLAT_SDC) }
 set cell_liberty $::env(FLAT_LIBERTY)
 if {![llength $cell_liberty]} { fail "no cell Liberty given" }
 set inputs [list $sram_liberty $tile_netlist $cluster_netlist $tile_spef $cluster_spef $sdc_file]
@@ -102,6 +103,59 @@ set_timing_derate -late 1.05
 # the SRAM has a typical view only, so it takes 10% both ways, and every figure is an estimate
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Scan hops in capture. With scan_en held low no scan flop takes its SI input, so a chain hop
+# into a tile, which ends at the tile's scan_in lockup latch, carries nothing that is captured:
+# the latch's output reaches SI pins alone. This is not assumed: each scan_in latch's fanout is
+# traced through buffers to its leaf pins, and the hop is set false at the latch only when every
+# leaf is the SI pin of a scan flop whose SE pin the case analysis holds at 0 (sta's logic value
+# after the SDC). Any other leaf, a latch missing, or an SE pin not held at 0 fails the check.
+# The views time these hops a period later (sign-off's capture mode reads them met); flat, the
+# latch-to-latch path from the tile before is timed in the half period and misses at SS.
+if {$mode eq "capture"} {
+  set latches {}
+  foreach tile $tiles {
+    lappend latches {*}[get_cells -quiet [get_full_name $tile]/scan_in_lockup_*]
+  }
+  if {[llength $latches] != 12 * [llength $tiles]} {
+    fail "[llength $latches] scan_in lockup latches found, [expr {12 * [llength $tiles]}] expected"
+  }
+  set leaves 0
+  foreach latch $latches {
+    set queue [get_pins -of_objects $latch -filter "direction == output"]
+    set count 0
+    while {[llength $queue]} {
+      set queue [lassign $queue driver]
+      set net [get_nets -quiet -of_objects $driver]
+      if {$net eq ""} { fail "[get_full_name $driver] drives no net" }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set ref [get_property $cell ref_name]
+        if {[regexp {^(BUF|HB)} $ref]} {
+          lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
+          continue
+        }
+        set name [get_full_name $load]
+        if {![string match SDFH* $ref] || [get_property $load lib_pin_name] ne "SI"} {
+          fail "scan hop in capture: [get_full_name $latch] reaches $name ($ref), not a scan input"
+        }
+        set enable [get_pins -quiet [get_full_name $cell]/SE]
+        if {$enable eq "" || [sta::pin_sim_logic_value $enable] ne "0"} {
+          fail "scan hop in capture: $name is behind [get_full_name $latch], and its SE is not held at 0"
+        }
+        incr count
+      }
+      if {[llength [get_ports -quiet -of_objects $net]]} {
+        fail "scan hop in capture: [get_full_name $latch] reaches a port"
+      }
+    }
+    if {!$count} { fail "scan hop in capture: [get_full_name $latch] reaches no scan input" }
+    incr leaves $count
+    set_false_path -to [get_pins [get_full_name $latch]/D]
+  }
+  puts [format "%s: %d scan_in lockup latches reach %d SI pins alone, each SE held at 0; hops into them set false" \
+    $label [llength $latches] $leaves]
+}
 
 # reports
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \

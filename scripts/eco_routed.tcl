@@ -84,6 +84,13 @@ if {[info exists ::env(ECO_POST_TCL)] && $::env(ECO_POST_TCL) ne "" && !([info e
   source $::env(ECO_POST_TCL)
 }
 
+# derates that a level script set for the repairs alone (the second clock ECO's) go before the
+# SDC is written
+if {[info exists ::eco_session_derates] && $::eco_session_derates} {
+  unset_timing_derate
+  puts "eco: the level script's derates removed"
+}
+
 # what changed: new cells, resized or moved cells, and nets whose pins differ
 set added {}
 set resized {}
@@ -189,12 +196,28 @@ foreach inst $moved {
     }
   }
 }
+# A long clock net of a neighbour keeps its wires: routed again, the cluster's net to the clock
+# pins of tiles 4 and 6 took a detour (48 to 60 fF) and clocked tile 4 29 ps later at FF, which
+# broke hold into the tile (cluster-route-6).
+set kept_clock_nets 0
+set direct [dict create]
+foreach net $touched { dict set direct $net 1 }
 foreach inst [dict keys $neighbours] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $direct $net]} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      set box [$net getTermBBox]
+      if {[$box dx] + [$box dy] > 50 * [$block getDbUnitsPerMicron]} {
+        dict set direct $net 0
+        continue
+      }
+    }
+    lappend touched $net
   }
 }
+dict for {net how} $direct { if {$how == 0} { incr kept_clock_nets } }
+puts "eco: $kept_clock_nets clock nets of neighbours over 50 um kept their wires"
 
 set touched [lsort -unique $touched]
 puts "eco: [dict size $neighbours] cells in a row within 1 um of a moved cell, $marked marker sources,\

@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth synth-netlist placed-db floorplan place cts route finish eco-clock eco views check-clocks ir-floorplan \
+.PHONY: synth synth-netlist placed-db floorplan place cts route finish eco-clock eco eco2 views check-clocks ir-floorplan \
   place-timing image
 
 # synthesis ends at the netlist, which needs no view of the tile
@@ -70,6 +70,27 @@ eco: eco-clock
 	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
 	test -f $(ECO)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Second ECO stage on the routed ECO database and its SPEF, as the eco2 variant: the second
+# clock-tree ECO (flow/cluster/clock_eco2.tcl), design repair of the first stage's new nets now
+# that they have parasitics, and setup and hold repair as in the first stage.
+ECO2 = $(WORK)/results/asap7/cluster/eco2
+$(ECO)/6_final.odb:
+	$(MAKE) --no-print-directory -f flow/cluster/Makefile eco
+
+eco2: $(ECO)/6_final.odb
+	cp $(ECO)/6_1_fill.sdc $(ECO)/6_final.sdc
+	rm -f $(ECO2)/6_1_fill.odb
+	mkdir -p $(ECO2) $(WORK)/reports/asap7/cluster/eco2 $(WORK)/logs/asap7/cluster/eco2
+	ECO_SDC=constraints/cluster/flow.sdc ECO_PRE_TCL=$(HOOKS)/eco2_setup.tcl ECO_RESULTS=$(ECO2) \
+	  ECO_HOLD_CELLS="*/HB*_ASAP7_75t_*" \
+	  ECO_POST_TCL=scripts/hold_delay_cells.tcl ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
+	  ECO_DRC_REPORT=$(WORK)/reports/asap7/cluster/eco/6_eco_drc.rpt \
+	  ECO_REPORTS=$(WORK)/reports/asap7/cluster/eco2 \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco2 \
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
+	test -f $(ECO2)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
 
 # hand-off views, one openroad session a corner
 TILE_VIEWS ?= build/tile/results/asap7/tile/eco

@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth synth-netlist placed-db floorplan place cts route finish eco-clock eco eco2 views check-clocks ir-floorplan \
+.PHONY: synth synth-netlist placed-db floorplan place cts route finish eco-clock eco eco2 eco3 views check-clocks ir-floorplan \
   place-timing image
 
 # synthesis ends at the netlist, which needs no view of the tile
@@ -92,6 +92,31 @@ eco2: $(ECO)/6_final.odb
 	test -f $(ECO2)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
 
+# Third ECO stage on the routed eco2 database and its SPEF, as the eco3 variant: wire9807 back
+# beside its loads (flow/cluster/clock_eco3.tcl), buffers at the
+# tiles' clock pins whose slew is over 100 ps at SS (flow/cluster/tile_clock.tcl), then design,
+# setup and hold repair as in the stages before.
+ECO3 = $(WORK)/results/asap7/cluster/eco3
+$(ECO2)/6_final.odb:
+	$(MAKE) --no-print-directory -f flow/cluster/Makefile eco2
+
+eco3: $(ECO2)/6_final.odb
+	cp $(ECO2)/6_1_fill.sdc $(ECO2)/6_final.sdc
+	rm -f $(ECO3)/6_1_fill.odb
+	mkdir -p $(ECO3) $(WORK)/reports/asap7/cluster/eco3 $(WORK)/logs/asap7/cluster/eco3
+	ECO_SDC=constraints/cluster/flow.sdc ECO_PRE_TCL=$(HOOKS)/eco3_setup.tcl ECO_RESULTS=$(ECO3) \
+	  ECO_HOLD_CELLS="*/HB*_ASAP7_75t_*" \
+	  ECO_POST_TCL=scripts/hold_delay_cells.tcl ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
+	  ECO_DRC_REPORT=$(WORK)/reports/asap7/cluster/eco2/6_eco_drc.rpt \
+	  ECO_REPORTS=$(WORK)/reports/asap7/cluster/eco3 \
+	  $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco3 \
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
+	test -f $(ECO3)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco3 do-6_report do-gds
+
+$(ECO3)/6_final.odb:
+	$(MAKE) --no-print-directory -f flow/cluster/Makefile eco3
+
 # hand-off views, one openroad session a corner
 TILE_VIEWS ?= build/tile/results/asap7/tile/eco
 SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
@@ -100,28 +125,30 @@ LIBERTY_slow = WC
 LIBERTY_typical = TC
 LIBERTY_fast = BC
 CORNERS = slow typical fast
-VIEWS = $(ECO)/katla_cluster.lef $(foreach corner,$(CORNERS),$(ECO)/katla_cluster_$(corner).lib)
+# the last ECO stage's database is the cluster's final one
+FINAL = $(ECO3)
+VIEWS = $(FINAL)/katla_cluster.lef $(foreach corner,$(CORNERS),$(FINAL)/katla_cluster_$(corner).lib)
 
-views: eco
+views: $(FINAL)/6_final.odb
 	$(MAKE) --no-print-directory -f flow/cluster/Makefile $(VIEWS)
 
-$(ECO)/katla_cluster_%.lib: $(ECO)/6_final.odb scripts/views.tcl constraints/cluster/views.sdc
-	VIEW_RESULTS=$(ECO) VIEW_NAME=katla_cluster VIEW_CORNER=$* VIEW_SDC=constraints/cluster/views.sdc \
+$(FINAL)/katla_cluster_%.lib: $(FINAL)/6_final.odb scripts/views.tcl constraints/cluster/views.sdc
+	VIEW_RESULTS=$(FINAL) VIEW_NAME=katla_cluster VIEW_CORNER=$* VIEW_SDC=constraints/cluster/views.sdc \
 	  VIEW_LIBERTY="$(call corner_libs,$(LIBERTY_$*)) $(SRAM_LIB) $(TILE_VIEWS)/katla_tile_$*.lib" \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  openroad -no_splash -no_init -threads 1 -exit scripts/views.tcl
 
-$(ECO)/katla_cluster.lef: $(ECO)/6_final.odb scripts/abstract.tcl
-	VIEW_RESULTS=$(ECO) VIEW_NAME=katla_cluster openroad -no_splash -no_init -threads 1 -exit scripts/abstract.tcl
+$(FINAL)/katla_cluster.lef: $(FINAL)/6_final.odb scripts/abstract.tcl
+	VIEW_RESULTS=$(FINAL) VIEW_NAME=katla_cluster openroad -no_splash -no_init -threads 1 -exit scripts/abstract.tcl
 
 # clock insertion and skew at the port registers of clk, every corner and mode
 CHECK_CLOCKS = openroad -no_splash -no_init -threads 1 -exit scripts/check_port_clocks.tcl
 check-clocks: $(VIEWS)
 	status=0; \
 	$(foreach corner,$(CORNERS),for mode in func shift capture bist; do \
-	  CHECK_ODB=$(ECO)/6_final.odb CHECK_CORNER=$(corner) CHECK_MODE=$$mode \
+	  CHECK_ODB=$(FINAL)/6_final.odb CHECK_CORNER=$(corner) CHECK_MODE=$$mode \
 	  CHECK_LIBERTY="$(call corner_libs,$(LIBERTY_$(corner))) $(SRAM_LIB) $(TILE_VIEWS)/katla_tile_$(corner).lib" \
-	  CHECK_SPEF=$(ECO)/katla_cluster_$(corner).spef CHECK_SDC=constraints/cluster/$$mode.sdc \
+	  CHECK_SPEF=$(FINAL)/katla_cluster_$(corner).spef CHECK_SDC=constraints/cluster/$$mode.sdc \
 	  CHECK_SKIP_PORTS="tap_*" $(CHECK_CLOCKS) || status=1; done;) \
 	exit $$status
 

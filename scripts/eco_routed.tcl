@@ -25,15 +25,17 @@ set ::clock_tree_built 1
 source $::env(ECO_SDC)
 
 # netlist and placement before the edits
-set masters {}
-set locations {}
+# (in variables of its own: the level scripts are sourced in this scope, and one that set
+# 'pins' made every net count as touched)
+set ::eco_masters {}
+set ::eco_locations {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set locations [$inst getName] [$inst getLocation]
+  dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
+  dict set ::eco_locations [$inst getName] [$inst getLocation]
 }
-set pins {}
+set ::eco_net_pins {}
 foreach net [$block getNets] {
-  dict set pins [$net getName] [llength [$net getITerms]]
+  dict set ::eco_net_pins [$net getName] [llength [$net getITerms]]
 }
 
 # the router follows every edit from here; fillers leave room for new cells
@@ -84,6 +86,37 @@ if {[info exists ::env(ECO_POST_TCL)] && $::env(ECO_POST_TCL) ne "" && !([info e
   source $::env(ECO_POST_TCL)
 }
 
+# Hold cells at their loads (ECO_HOLD_AT_LOAD_UM): a hold cell (holdN) with one load pin more
+# than this far away moves beside that pin, old ones too, so that the long wire stays with the
+# stronger driver that design repair judged on the routed wires. A delay cell is weak (HB4xp67
+# drives 0.67 of a unit): on the eco2 database 33 of 1,043 hold cells stood 31 to 62 um from
+# their load, and behind them sign-off read up to 495 ps of slew against 320. The repairs read
+# no wire on the nets that the move makes, as on any net that they make, so the move changes
+# nothing in this session's timing.
+if {[info exists ::env(ECO_HOLD_AT_LOAD_UM)] && $::env(ECO_HOLD_AT_LOAD_UM) ne ""} {
+  set reach [expr {$::env(ECO_HOLD_AT_LOAD_UM) * [$block getDbUnitsPerMicron]}]
+  set moved_hold 0
+  set hold_cells 0
+  foreach inst [$block getInsts] {
+    if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} continue
+    incr hold_cells
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL" || [llength [$out getBTerms]]} continue
+    set loads [lmap iterm [$out getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1} continue
+    lassign [[lindex $loads 0] getAvgXY] ok lx ly
+    if {!$ok} continue
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($lx - $cx) + abs($ly - $cy) <= $reach} continue
+    $inst setLocation [expr {$lx - [$box getDX] / 2}] [expr {$ly - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved_hold
+  }
+  puts "eco: $moved_hold of $hold_cells hold cells moved beside their one load, which stood over $::env(ECO_HOLD_AT_LOAD_UM) um away"
+}
+
 # derates that a level script set for the repairs alone (the second clock ECO's) go before the
 # SDC is written
 if {[info exists ::eco_session_derates] && $::eco_session_derates} {
@@ -96,9 +129,9 @@ set added {}
 set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name]} {
+  if {![dict exists $::eco_masters $name]} {
     lappend added $inst
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName] || [dict get $locations $name] ne [$inst getLocation]} {
+  } elseif {[dict get $::eco_masters $name] ne [[$inst getMaster] getName] || [dict get $::eco_locations $name] ne [$inst getLocation]} {
     lappend resized $inst
   }
 }
@@ -106,7 +139,7 @@ set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {![dict exists $pins $name] || [dict get $pins $name] != [llength [$net getITerms]]} {
+  if {![dict exists $::eco_net_pins $name] || [dict get $::eco_net_pins $name] != [llength [$net getITerms]]} {
     lappend touched $net
   }
 }

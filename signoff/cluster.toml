@@ -1,10 +1,11 @@
 include = ["signoff/cluster.limits.toml", "signoff/cluster_bumps.toml"]
 design = "designs/cluster.json"
 
-# the routed databases after each level's ECO stage (-D variant=base for the cluster's before it)
+# the routed databases after each level's last ECO stage (-D variant=base, eco or eco2 for the
+# cluster's earlier ones)
 [vars]
 tile = "build/tile/results/asap7/tile/eco"
-variant = "eco"
+variant = "eco3"
 
 [[macro]]
 name = "katla_tile"

@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth synth-netlist placed-db floorplan place cts route finish eco-clock eco eco2 eco3 views check-clocks ir-floorplan \
+.PHONY: synth synth-netlist placed-db floorplan place cts route finish eco-clock eco eco2 eco3 eco4 views check-clocks ir-floorplan \
   place-timing image
 
 # synthesis ends at the netlist, which needs no view of the tile
@@ -116,6 +116,29 @@ eco3: $(ECO2)/6_final.odb
 
 $(ECO3)/6_final.odb:
 	$(MAKE) --no-print-directory -f flow/cluster/Makefile eco3
+
+# Fourth ECO stage on the routed eco3 database and its SPEF, as the eco4 variant: a BUFx24 on
+# the long clock wire to the configuration unit (flow/cluster/clock_eco4.tcl), hold cells
+# beside their one load where it stood over 30 um away, then design, setup and hold repair as
+# before, the new hold cells placed so too. Each stage's hold repair makes nets that its own
+# repairs read without wires; this one moves the weak delay cells off the long wires.
+ECO4 = $(WORK)/results/asap7/cluster/eco4
+eco4: $(ECO3)/6_final.odb
+	cp $(ECO3)/6_1_fill.sdc $(ECO3)/6_final.sdc
+	rm -f $(ECO4)/6_1_fill.odb
+	mkdir -p $(ECO4) $(WORK)/reports/asap7/cluster/eco4 $(WORK)/logs/asap7/cluster/eco4
+	ECO_SDC=constraints/cluster/flow.sdc ECO_PRE_TCL=$(HOOKS)/eco4_setup.tcl ECO_RESULTS=$(ECO4) \
+	  ECO_HOLD_CELLS="*/HB*_ASAP7_75t_*" ECO_HOLD_AT_LOAD_UM=30 \
+	  ECO_POST_TCL=scripts/hold_delay_cells.tcl ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
+	  ECO_DRC_REPORT=$(WORK)/reports/asap7/cluster/eco3/6_eco_drc.rpt \
+	  ECO_REPORTS=$(WORK)/reports/asap7/cluster/eco4 \
+	  $(ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco4 \
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
+	test -f $(ECO4)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco4 do-6_report do-gds
+
+$(ECO4)/6_final.odb:
+	$(MAKE) --no-print-directory -f flow/cluster/Makefile eco4
 
 # hand-off views, one openroad session a corner
 TILE_VIEWS ?= build/tile/results/asap7/tile/eco

@@ -213,9 +213,18 @@ its status is kept in the README's results table and in the pending lists.
        hard capture at the falling edge (``own-checks-3``). After the
        change, sign-off reads shift setup +839.9 ps at SS
        (``cluster-signoff-3``), and the tile passes sign-off in every mode
-       (``tile-signoff-6``).
+       (``tile-signoff-6``). In capture, flat timing then read the hop from
+       one tile's last lockup latch into the next tile's input latch in half
+       a period (-198.5 ps at SS, ``own-checks-4``), where the views time it
+       a period later. With scan_en low no scan flop takes SI, so the hop
+       carries nothing that is captured; the flat timing check now sets the
+       hops false in capture only after tracing each tile scan_in latch's
+       fanout to SI pins alone, each with its SE held at 0 by the SDC's case
+       analysis (96 latches, 96 SI pins), and it fails when scan_en is left
+       free (its bad input).
      - runs ``cluster-route-5``, ``tile-signoff-6``; sign-off ``slack`` in
-       shift mode (``cluster-signoff-3``)
+       shift mode (``cluster-signoff-3``); own ``check-flat-timing`` in
+       capture (``own-checks-5``)
    * - P6
      - The tree builder clusters the register tree's sinks over the whole
        core, tiles and SRAMs included, and the legalizer moves a buffer that
@@ -234,9 +243,18 @@ its status is kept in the README's results table and in the pending lists.
        the global router's estimate the port registers' arrivals went from
        -49 / +89 ps about their mean to -45 / +62 ps. Sign-off: port skew
        81.9 to 73.0 ps at SS, still over 62.5 ps, and one clock pin at 77 ps
-       of slew at TT (open, ``cluster-signoff-3``).
-     - run ``cluster-route-6``; sign-off ``clocks`` (``cluster-signoff-3``);
-       own ``check-clocks``
+       of slew at TT (open, ``cluster-signoff-3``). A second clock ECO
+       (``cluster-route-7``, eco2) moved the buffers of the latest port
+       registers to the middle of their long wires and the far register
+       beside its leaf: the clock-pin slew passed, but the port skew rose to
+       94.8 ps, because ``wire9807``, moved off its eight leaves, then drove
+       them over 60 to 100 um of M4 and M5 wire (about 20 ohm/um), which
+       cost more than the halved input wire saved. The third stage moved it
+       back. The configuration unit's corner stands about 200 um of wire
+       from the tree's trunk in the central channel; what is left of the
+       skew is that distance (open, ``cluster-signoff-4``).
+     - runs ``cluster-route-6``, ``cluster-route-7``; sign-off ``clocks``
+       (``cluster-signoff-3``, ``cluster-signoff-4``); own ``check-clocks``
    * - P7
      - A tile's Liberty view gives each input a fixed hold time. The top's
        derates (5% either way in every sign-off mode) do not reach it, while
@@ -249,11 +267,45 @@ its status is kept in the README's results table and in the pending lists.
      - The cluster's flow SDC puts a hold uncertainty of 40 ps (in place of
        the clock's 10 ps) on the tiles' clock pins, for paths that the tiles
        capture, so that the ECO's hold repair leaves the margin; sign-off's
-       SDCs are unchanged. Judged by flat timing, it did not work: flat hold
-       reads -20.7 ps at FF on 359 endpoints (``own-checks-4``), and through
-       the view the worst of them reads +10.0 ps, the ECO's own margin, not
-       the 40 ps asked for. Why the repair stopped there was not found. Not
-       tried: a hold uncertainty in the tile's views SDC, if
-       write_timing_model carries it into the hold times. Open.
-     - own ``check-flat-timing`` (``own-checks-4``); sign-off ``slack``
-       (``cluster-signoff-3``)
+       SDCs are unchanged. Flat hold still read -20.7 ps at FF on 359
+       endpoints after ``cluster-route-6`` (``own-checks-4``). Read in
+       ``cluster-route-7``: the repair did leave the margin (its own analysis
+       read +10.0 ps with the 40 ps uncertainty); the detailed route of the
+       same ECO stage then routed the clock net of tiles 4 and 6 again,
+       because a new cell stood beside one of its pins, and the new wire
+       (48.3 to 60.5 fF) clocked tile 4 29 ps later at FF. The ECO stage now
+       keeps the wires of a neighbour's clock net that spans over 50 um, and
+       that net's slow edge at the tiles' pins is row P8.
+     - own ``check-flat-timing``; sign-off ``slack``; run ``cluster-route-7``
+   * - P8
+     - Each tile's clock pin stands on its west edge. The tree drove the pins
+       of tiles 4 and 6 from one BUFx8 in the channel between tiles 4 and 5
+       over about 340 um of wire round the tiles, mostly M4 to M6: at SS the
+       edge reached those pins with 428 and 401 ps of slew (130 to 155 ps at
+       tiles 2, 3 and 7). Sign-off's clocks check counts register clock pins,
+       not a macro's, and its slew check found nothing there. The tile's
+       views take a sharp edge at the pin (their checks are scalars), so
+       sign-off through them put tile 4's registers about 60 ps earlier than
+       flat timing did, and flat hold inside tiles 4 and 6 read -3.8 ps at SS
+       on their scan paths (``own-checks-4``).
+     - high
+     - The third ECO stage puts a BUFx12 beside each tile clock pin with over
+       100 ps of slew at SS (``flow/cluster/tile_clock.tcl``): the slow edge
+       ends at the buffer, the pin gets about 22 to 34 ps, and the views'
+       assumption holds. The buffer's delay (up to 76 ps at SS behind the
+       slow edge) moves the tiles' clock as the views see it; the stage's
+       repairs read it from the routed net's reduced model carried over to
+       the buffer (set_pi_model, set_elmore), and repair what it moves.
+     - run ``cluster-route-7``; own ``check-flat-timing``; sign-off ``slack``
+   * - P9
+     - Each ECO stage's hold repair puts delay cells (HB4xp67, 0.67 of a unit
+       of drive) on nets that its own repairs read without wires until they
+       are routed. On the eco2 database 33 of 1,043 hold cells stood 31 to
+       62 um from their one load, and sign-off read up to 495 ps of slew
+       behind them against 320 (``cluster-route-7``, electrical).
+     - medium
+     - The fourth ECO stage moves every hold cell whose one load stands over
+       30 um away beside that load, so that the long wire stays with the
+       driver that design repair judged on the routed wires
+       (``ECO_HOLD_AT_LOAD_UM`` in ``scripts/eco_routed.tcl``).
+     - run ``cluster-route-7``; sign-off ``electrical``

@@ -279,3 +279,30 @@ the run did not reach the stage that gives the figure.
      - -
      - -
      - -
+   * - ``cluster-route-7``
+     - cluster, RTL at freeze
+     - ECO stages eco2 (clock moves, design repair on the SPEF), eco3 (wire9807 back, buffers at the tiles' clock pins; the final database) and eco4 (slew drivers upsized, hold cells at their loads; not signed off)
+     - eco2 -13.5 (sign-off, SS); eco3 +29.4 (sign-off, SS)
+     - 0
+     - eco2 -6.6 (sign-off, FF); eco3 +10.0 (sign-off, FF)
+     - 0
+     - 0 after each stage's detailed route
+     - 4,383.0 (top cells, eco3)
+   * - ``cluster-signoff-4``
+     - cluster, RTL at freeze
+     - sign-off of the eco3 database (OPEN: clocks, electrical)
+     - +29.4 (SS); +839.9 (shift, SS)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4,383.0 (top cells)
+   * - ``own-checks-5``
+     - cluster
+     - own checks on the eco3 database
+     - flat: +20.5 (func, SS)
+     - -
+     - flat: +2.8 (FF), +12.5 (SS)
+     - -
+     - -
+     - -

@@ -85,6 +85,11 @@ FLAT_WORK=build/flat_try2``, on the sign-off folders of
 left free, which stops with ``scan hop in capture:
 g_tile[0].u_tile/u_halo_south/g_half[19].half[7]$_DFF_P_/SI is behind
 g_tile[0].u_tile/scan_in_lockup_0, and its SE is not held at 0`` and
-``flat_timing capture slow: FAIL``. The other own checks' bad inputs were not
-run again on eco3 (``own-checks-4`` ran them on the ECO database of
-``cluster-route-6``).
+``flat_timing capture slow: FAIL``. Then ``make test-own-checks`` (15 min)
+ran every own check's bad inputs on the eco3 database and ended with exit 0:
+each check failed on its bad input with the expected line (the tile's
+floorplan, routing, supply, SLVT and port-register cases, the four-state
+reset and scan shift cases, every cluster floorplan, scan and lockup case,
+the flat timing check on an unlinked tile netlist, the BIST netlist check
+with a wrong first failing address and with a fault that it must not pass,
+and the IR margin check over its limit and with the drop not run).

@@ -148,7 +148,8 @@ LIBERTY_slow = WC
 LIBERTY_typical = TC
 LIBERTY_fast = BC
 CORNERS = slow typical fast
-# the last ECO stage's database is the cluster's final one
+# the cluster's final database: eco3, the last stage signed off (cluster-signoff-4); eco4 follows
+# it and has not been signed off
 FINAL = $(ECO3)
 VIEWS = $(FINAL)/katla_cluster.lef $(foreach corner,$(CORNERS),$(FINAL)/katla_cluster_$(corner).lib)
 

@@ -121,8 +121,8 @@ seen to fail on (`make test-own-checks`):
 
 The results are from the tile's ECO database of `tile-signoff-6`
 (`own-checks-4`) and the cluster's eco3 database of `cluster-route-7`
-(`own-checks-5`). The bad inputs were last run in full on the databases of
-`own-checks-4`; on eco3 only the flat timing check's were run.
+(`own-checks-5`), where `make test-own-checks` also ran every bad input
+on the eco3 database (exit 0).
 The records list the commands and their last lines, and the bad inputs run
 on each.
 

@@ -176,3 +176,37 @@ in names of its own, and the second start read::
   worst slack max 29.4
   eco: 65 of 3483 hold cells moved beside their one load, which stood over 30 um away
   eco: 71 cells added, 78 resized or moved, 225 nets touched
+  eco: 1 clock nets of neighbours over 50 um kept their wires
+  [INFO DRT-0199]   Number of violations = 3781.
+  [INFO DRT-0199]   Number of violations = 174.
+  [INFO DRT-0199]   Number of violations = 130.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The second start took 93 min at 8 threads, beside the eco3 sign-off. Its
+sign-off, three checks in a folder of their own (``signoff run
+signoff/cluster.toml -D variant=eco4 --only slack,electrical,clocks -j 12
+--out build/signoff/cluster_eco4``)::
+
+  OPEN  electrical   21 of 25 items passed, 174 s
+          fail slew/func/SS: 4 pins over; worst u_cfg/place6986/A 0.3491 ns (at most 0.32), hold12827/A 0.3265 ns (at most 0.32)
+  PASS  slack        84 of 84 items passed, 175 s
+  OPEN  clocks       29 of 32 items passed, 459 s
+          fail port_skew/func/SS/clk: 0.066368 ns (at most 0.0625), u_cfg/more_q$_DFFE_PP_/CLK at 0.5405, mean 0.4741; 24 of 569 port registers over
+  SIGNOFF PARTIAL cluster (not signed off): 1 passed; open: clocks, electrical
+
+Against eco3: 4 pins over the slew limit at SS and none at TT or FF (16, 7
+and 1), slack still met in every mode, port skew 66.4 ps (66.2). The worst
+pin is the one behind the OA211x2 that the slew script leaves to design
+repair; the BUFx24 on the clock wire to ``wire9807`` did not move the port
+skew, whose latest registers hang on the other branch
+(``clkbuf_4_3_0_clk_regs``, ``wire9806``). eco4 has had only these three
+checks; the rest of sign-off and the own checks were not run on it, and the
+final database stays eco3.
+
+A probe on eco3 read the port registers' clock (mean and latest about the
+mean, slow corner, flow files) with single buffers of the late branch
+resized: ``clkbuf_3_1_0_clk_regs``, ``clkbuf_4_3_0_clk_regs``, ``wire9806``
+and ``clkbuf_6_14_0_clk_regs`` larger, or ``wire9806``,
+``clkbuf_6_13_0_clk_regs`` and ``clkbuf_6_14_0_clk_regs`` smaller, each read
+the latest register later (+62.8 to +87.4 ps against +60.6 ps): the branch's
+delay is in its wires, and a larger buffer loads the long wire before it.

@@ -30,8 +30,10 @@ tiles' clock pins had 130 to 428 ps of slew where the tiles' views take a
 sharp edge (design review P8), and the third stage buffers them; the own flat
 timing across both netlists now passes in every mode at both corners
 (`own-checks-5`). A fourth stage (`eco4`), which upsizes the weak drivers of
-the slew misses, was run after it and is recorded in `cluster-route-7`; it
-has not been signed off.
+the slew misses, was run after it: three sign-off checks on it read slack met,
+4 slew pins at SS (none at TT or FF) and port skew 66.4 ps (`cluster-route-7`);
+the rest of sign-off has not been run on it, so the final database stays
+eco3.
 
 ## RTL freeze
 

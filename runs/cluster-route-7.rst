@@ -176,7 +176,8 @@ in names of its own, and the second start read::
   worst slack max 29.4
   eco: 65 of 3483 hold cells moved beside their one load, which stood over 30 um away
   eco: 71 cells added, 78 resized or moved, 225 nets touched
-  eco: 1 clock nets of neighbours over 50 um kept their wires
+  eco: 5 clock nets of neighbours over 50 um kept their wires
+  eco: 434 cells in a row within 1 um of a moved cell, 0 marker sources, 883 nets routed again
   [INFO DRT-0199]   Number of violations = 3781.
   [INFO DRT-0199]   Number of violations = 174.
   [INFO DRT-0199]   Number of violations = 130.

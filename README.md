@@ -25,7 +25,7 @@ passes slack in every mode at every corner (setup +29.4 ps at SS, hold
 `signoff/pending` with their figures: electrical (16 pins over the slew limit
 at SS, on long nets that weak wire buffers drive) and clocks (port skew
 66.2 ps at SS against 62.5 ps; TT and FF pass, and the clock-pin slew now
-passes). The stages of this run read the cluster's clock path by path: the
+passes). The run `cluster-route-7` read the cluster's clock path by path: the
 tiles' clock pins had 130 to 428 ps of slew where the tiles' views take a
 sharp edge (design review P8), and the third stage buffers them; the own flat
 timing across both netlists now passes in every mode at both corners
@@ -142,5 +142,9 @@ make signoff         # both levels from a clean checkout, the signoff command at
 ```
 
 `make signoff` keeps each step's log and exit code in `build/signoff-status`
-and fails at the end if any step failed. It takes several hours. `build/` may
-be a link to a cache folder; every result is rebuilt from committed files.
+and fails at the end if any step failed. It takes several hours, and it has
+not yet been run end to end from a clean checkout: each level's stages, its
+sign-off and the own checks have been run one by one on the databases that
+the records name (the cluster's five ECO stages take about 7 h of detailed
+routing at 8 to 10 threads). `build/` may be a link to a cache folder; every
+result is rebuilt from committed files.

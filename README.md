@@ -145,6 +145,6 @@ make signoff         # both levels from a clean checkout, the signoff command at
 and fails at the end if any step failed. It takes several hours, and it has
 not yet been run end to end from a clean checkout: each level's stages, its
 sign-off and the own checks have been run one by one on the databases that
-the records name (the cluster's five ECO stages take about 7 h of detailed
+the records name (the cluster's four ECO stages up to eco3 take about 6 h, most of it in detailed
 routing at 8 to 10 threads). `build/` may be a link to a cache folder; every
 result is rebuilt from committed files.

@@ -125,16 +125,45 @@ if {[info exists ::eco_session_derates] && $::eco_session_derates} {
 }
 
 # what changed: new cells, resized or moved cells, and nets whose pins differ
+# With ECO_KEEP_VT_SWAPS=1, a cell that only took another threshold voltage of the same cell
+# (the same footprint and pin shapes) keeps its place and its nets keep their wires.
+proc eco_footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shapes
+}
+proc eco_vt_swap {before master} {
+  if {![info exists ::env(ECO_KEEP_VT_SWAPS)] || $::env(ECO_KEEP_VT_SWAPS) != 1} { return 0 }
+  regsub {_ASAP7_75t_(L|R|SL)$} $before {} base_before
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} base_after
+  if {$base_before ne $base_after} { return 0 }
+  set old [[ord::get_db] findMaster $before]
+  return [expr {$old ne "NULL" && [eco_footprint $old] eq [eco_footprint $master]}]
+}
 set added {}
 set resized {}
+set vt_swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $::eco_masters $name]} {
     lappend added $inst
-  } elseif {[dict get $::eco_masters $name] ne [[$inst getMaster] getName] || [dict get $::eco_locations $name] ne [$inst getLocation]} {
+  } elseif {[dict get $::eco_locations $name] ne [$inst getLocation]} {
     lappend resized $inst
+  } elseif {[dict get $::eco_masters $name] ne [[$inst getMaster] getName]} {
+    if {[eco_vt_swap [dict get $::eco_masters $name] [$inst getMaster]]} {
+      incr vt_swapped
+    } else {
+      lappend resized $inst
+    }
   }
 }
+if {$vt_swapped} { puts "eco: $vt_swapped cells changed threshold voltage only and keep their wires" }
 set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

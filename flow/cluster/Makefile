@@ -140,6 +140,31 @@ eco4: $(ECO3)/6_final.odb
 $(ECO4)/6_final.odb:
 	$(MAKE) --no-print-directory -f flow/cluster/Makefile eco4
 
+# Fifth ECO stage on the routed eco4 database, as the eco5 variant: SLVT clock buffers below the
+# branch to the configuration unit's corner and RVT on the leaves of the earliest port registers
+# (flow/cluster/clock_eco5.tcl), which keep their wires since only the threshold voltage
+# changes (ECO_KEEP_VT_SWAPS); stronger drivers for the four pins that the eco4 sign-off read
+# over the slew limit, in SLVT where no larger cell exists; then the repairs as before.
+ECO5 = $(WORK)/results/asap7/cluster/eco5
+eco5: $(ECO4)/6_final.odb
+	cp $(ECO4)/6_1_fill.sdc $(ECO4)/6_final.sdc
+	rm -f $(ECO5)/6_1_fill.odb
+	mkdir -p $(ECO5) $(WORK)/reports/asap7/cluster/eco5 $(WORK)/logs/asap7/cluster/eco5
+	ECO_SDC=constraints/cluster/flow.sdc ECO_PRE_TCL=$(HOOKS)/eco5_setup.tcl ECO_RESULTS=$(ECO5) \
+	  ECO_KEEP_VT_SWAPS=1 SLEW_UPSIZE_VT=1 \
+	  SLEW_UPSIZE_PINS="u_cfg/place6986/A hold12827/A hold13287/Y place7768/A" \
+	  ECO_HOLD_CELLS="*/HB*_ASAP7_75t_*" ECO_HOLD_AT_LOAD_UM=30 \
+	  ECO_POST_TCL=scripts/hold_delay_cells.tcl ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
+	  ECO_DRC_REPORT=$(WORK)/reports/asap7/cluster/eco4/6_eco_drc.rpt \
+	  ECO_REPORTS=$(WORK)/reports/asap7/cluster/eco5 \
+	  $(ORFS) FLOW_VARIANT=eco4 run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco5 \
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
+	test -f $(ECO5)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco5 do-6_report do-gds
+
+$(ECO5)/6_final.odb:
+	$(MAKE) --no-print-directory -f flow/cluster/Makefile eco5
+
 # hand-off views, one openroad session a corner
 TILE_VIEWS ?= build/tile/results/asap7/tile/eco
 SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib

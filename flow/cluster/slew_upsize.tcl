@@ -46,6 +46,17 @@ foreach line [split $report \n] {
   dict set drivers [get_full_name $pin] $pin
 }
 if {$over && !$limit_seen} { error "slew upsize: slew report not understood" }
+# SLEW_UPSIZE_PINS: pins that sign-off read over the limit and this session may read just under it
+if {[info exists ::env(SLEW_UPSIZE_PINS)]} {
+  foreach name $::env(SLEW_UPSIZE_PINS) {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "slew upsize: pin $name not found" }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    }
+    dict set drivers [get_full_name $pin] $pin
+  }
+}
 # pins under the limit but over the target: the driver's loads are read again below
 puts "slew upsize: $over pins over the limit at the slow corner, [dict size $drivers] drivers"
 
@@ -54,6 +65,16 @@ dict for {name driver} $drivers {
   set cell [get_cells -of_objects $driver]
   set master [get_property $cell ref_name]
   if {![regexp {^(BUF|INV)(x[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind size vt]} {
+    # With SLEW_UPSIZE_VT=1, another cell (a complex gate or a delay cell) takes its SLVT
+    # flavor, which drives harder on the same footprint and keeps the routed net.
+    if {[info exists ::env(SLEW_UPSIZE_VT)] && $::env(SLEW_UPSIZE_VT) == 1 && [regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
+      set before [slew_upsize_worst $driver]
+      replace_cell $cell $faster
+      puts [format "slew upsize: %s %s to %s, worst slew on its net %.1f to %.1f ps" [get_full_name $cell] $master $faster \
+        $before [slew_upsize_worst $driver]]
+      incr upsized
+      continue
+    }
     puts "slew upsize: $name is a $master, left to design repair"
     continue
   }

@@ -5,7 +5,7 @@
 
 SIGNOFF_STATUS = build/signoff-status
 TILE_FINAL = build/tile/results/asap7/tile/eco
-CLUSTER_FINAL = build/cluster/results/asap7/cluster/eco3
+CLUSTER_FINAL = build/cluster/results/asap7/cluster/eco5
 
 # run one step, keep its log and exit code, show its last lines
 step = mkdir -p $(SIGNOFF_STATUS); \

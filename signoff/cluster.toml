@@ -1,11 +1,11 @@
 include = ["signoff/cluster.limits.toml", "signoff/cluster_bumps.toml"]
 design = "designs/cluster.json"
 
-# the routed databases after each level's last ECO stage (-D variant=base, eco or eco2 for the
+# the routed databases after each level's last ECO stage (-D variant=base, eco to eco4 for the
 # cluster's earlier ones)
 [vars]
 tile = "build/tile/results/asap7/tile/eco"
-variant = "eco3"
+variant = "eco5"
 
 [[macro]]
 name = "katla_tile"

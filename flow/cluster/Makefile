@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth synth-netlist placed-db floorplan place cts route finish eco-clock eco eco2 eco3 eco4 views check-clocks ir-floorplan \
+.PHONY: synth synth-netlist placed-db floorplan place cts route finish eco-clock eco eco2 eco3 eco4 eco5 views check-clocks ir-floorplan \
   place-timing image
 
 # synthesis ends at the netlist, which needs no view of the tile
@@ -173,9 +173,8 @@ LIBERTY_slow = WC
 LIBERTY_typical = TC
 LIBERTY_fast = BC
 CORNERS = slow typical fast
-# the cluster's final database: eco3, the last stage signed off (cluster-signoff-4); eco4 follows
-# it and has not been signed off
-FINAL = $(ECO3)
+# the cluster's final database: eco5, the last ECO stage
+FINAL = $(ECO5)
 VIEWS = $(FINAL)/katla_cluster.lef $(foreach corner,$(CORNERS),$(FINAL)/katla_cluster_$(corner).lib)
 
 views: $(FINAL)/6_final.odb

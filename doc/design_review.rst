@@ -251,10 +251,19 @@ its status is kept in the README's results table and in the pending lists.
        them over 60 to 100 um of M4 and M5 wire (about 20 ohm/um), which
        cost more than the halved input wire saved. The third stage moved it
        back. The configuration unit's corner stands about 200 um of wire
-       from the tree's trunk in the central channel; what is left of the
-       skew is that distance (open, ``cluster-signoff-4``).
-     - runs ``cluster-route-6``, ``cluster-route-7``; sign-off ``clocks``
-       (``cluster-signoff-3``, ``cluster-signoff-4``); own ``check-clocks``
+       from the tree's trunk in the central channel, and every port register
+       later than 530 ps at SS hangs below one level-3 buffer whose branches
+       cross that distance in M4 and M5. The fifth ECO stage
+       (``cluster-route-8``, ``flow/cluster/clock_eco5.tcl``) gives that
+       subtree's buffers their SLVT twins and the leaves of the earliest
+       port registers their RVT twins, which changes no footprint and keeps
+       every wire. Sign-off's port skew then passes at every corner
+       (``cluster-signoff-5``). The own check, which bounds the spread
+       between the earliest and the latest port register by the same
+       62.5 ps, still fails at 63.8 ps (SS) to 68.2 ps (FF).
+     - runs ``cluster-route-6``, ``cluster-route-7``, ``cluster-route-8``;
+       sign-off ``clocks`` (``cluster-signoff-3``, ``cluster-signoff-4``,
+       ``cluster-signoff-5``); own ``check-clocks``
    * - P7
      - A tile's Liberty view gives each input a fixed hold time. The top's
        derates (5% either way in every sign-off mode) do not reach it, while
@@ -307,5 +316,10 @@ its status is kept in the README's results table and in the pending lists.
      - The fourth ECO stage moves every hold cell whose one load stands over
        30 um away beside that load, so that the long wire stays with the
        driver that design repair judged on the routed wires
-       (``ECO_HOLD_AT_LOAD_UM`` in ``scripts/eco_routed.tcl``).
-     - run ``cluster-route-7``; sign-off ``electrical``
+       (``ECO_HOLD_AT_LOAD_UM`` in ``scripts/eco_routed.tcl``), and upsizes
+       the weak drivers of the routed nets over the limit: 16 pins at SS
+       fell to 4. The fifth stage gives the last drivers, which have no
+       larger size (an OA211x2 and a delay cell), their SLVT twins, and
+       sign-off's electrical check passes (``cluster-signoff-5``).
+     - runs ``cluster-route-7``, ``cluster-route-8``; sign-off
+       ``electrical``

@@ -1,5 +1,5 @@
 Cluster ECO stage eco5: threshold voltage on the clock tree
-==========================================================
+===========================================================
 
 The fourth ECO stage's database (``eco4``, ``cluster-route-7``) was signed
 off in full first, and a fifth ECO stage on it became the cluster's final
@@ -85,3 +85,15 @@ change is the threshold voltage of the same footprint and pin shapes::
 The stage took 90 minutes to the routed database (detailed routing at 8
 threads, 26 GB), and 9 more for the final report and GDS. The session counts
 567 port registers, since it leaves out the scan ports.
+
+Result
+------
+
+The stage's own analysis read setup +28.7 ps and hold +10.0 ps after its
+repairs. Sign-off of eco5 (``cluster-signoff-5``): SIGNOFF PASS, port skew
+44.2 ps at SS (66.4 ps on eco4), 46.4 ps at TT, 49.7 ps at FF, and no pin
+over the slew limit at any corner (4 at SS on eco4). The own port-register
+check (spread from earliest to latest) read 63.8 ps at SS against 62.5 ps
+(``own-checks-6``), so the RVT leaves narrowed it less than the session's
+estimate (61.6 ps). The session counts 567 port registers, sign-off 569
+and the own check 577; the three sets were not compared.

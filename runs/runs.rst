@@ -306,3 +306,30 @@ the run did not reach the stage that gives the figure.
      - -
      - -
      - -
+   * - ``cluster-route-8``
+     - cluster, RTL at freeze
+     - full sign-off of eco4 (OPEN: clocks, electrical); ECO stage eco5 (SLVT clock buffers below the late branch, RVT on the earliest leaves, SLVT drivers for the last slew pins; the final database)
+     - eco4 +35.5 (sign-off, SS); eco5 +28.7 (the stage's own analysis)
+     - 0
+     - eco4 +2.5 (sign-off, FF); eco5 +10.0 (the stage's own analysis)
+     - 0
+     - 0 after detailed route
+     - 4,393.1 (top cells, eco5)
+   * - ``cluster-signoff-5``
+     - cluster, RTL at freeze
+     - sign-off of the eco5 database (SIGNOFF PASS)
+     - +33.5 (SS); +1,126.2 (shift, SS)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4,393.1 (top cells)
+   * - ``own-checks-6``
+     - cluster
+     - own checks on the eco5 database
+     - flat: +14.6 (func, SS)
+     - -
+     - flat: +2.8 (FF), +12.5 (SS)
+     - -
+     - -
+     - -

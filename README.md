@@ -14,26 +14,22 @@ TAP. The chip carries 48 copies of the cluster.
 
 The routed tile (run `tile-signoff-3`, before its ECO stage, window depth 8), with cells coloured by
 unit: the four elements in the middle and east, the halo units in the west
-third. The placed cluster, with tiles and macros as boxes and the top's cells coloured by unit, is in `doc/images/cluster_placed.png` (the final eco3 database of run `cluster-route-7`, fill left out).
+third. The placed cluster, with tiles and macros as boxes and the top's cells coloured by unit, is in `doc/images/cluster_placed.png` (the final eco5 database of run `cluster-route-8`, fill left out).
 
-**Status: the tile is signed off; the cluster is not.** The tile passes
-sign-off in every mode (`tile-signoff-6`, SIGNOFF PASS, 27 checks). The
-cluster's final database is the third of four ECO stages on the routed
-cluster (`eco3`, run `cluster-route-7`). Its sign-off (`cluster-signoff-4`)
-passes slack in every mode at every corner (setup +29.4 ps at SS, hold
-+10.0 ps at FF), LVS, IR and the rest, and is open on two checks, both in
-`signoff/pending` with their figures: electrical (16 pins over the slew limit
-at SS, on long nets that weak wire buffers drive) and clocks (port skew
-66.2 ps at SS against 62.5 ps; TT and FF pass, and the clock-pin slew now
-passes). The run `cluster-route-7` read the cluster's clock path by path: the
-tiles' clock pins had 130 to 428 ps of slew where the tiles' views take a
-sharp edge (design review P8), and the third stage buffers them; the own flat
-timing across both netlists now passes in every mode at both corners
-(`own-checks-5`). A fourth stage (`eco4`), which upsizes the weak drivers of
-the slew misses, was run after it: three sign-off checks on it read slack met,
-4 slew pins at SS (none at TT or FF) and port skew 66.4 ps (`cluster-route-7`);
-the rest of sign-off has not been run on it, so the final database stays
-eco3.
+**Status: both levels are signed off.** The tile passes sign-off in every
+mode (`tile-signoff-6`, SIGNOFF PASS, 27 checks). The cluster's final
+database is the fifth ECO stage on the routed cluster (`eco5`, run
+`cluster-route-8`), and its sign-off (`cluster-signoff-5`) is SIGNOFF PASS, 29 checks.
+The two checks that stayed open through the earlier stages now pass: the
+port skew at SS (66.2 ps against 62.5 ps on eco3) fell once the clock
+buffers below the branch to the configuration unit's corner took their SLVT
+twins, on the same footprints and wires, and the last pins over the slew
+limit behind drivers with no larger size took the same step. The own flat
+timing across both netlists passes in every mode at both corners
+(`own-checks-6`). One own check still fails: the spread between the
+earliest and the latest port register of the cluster, which the project
+bounds by the same 62.5 ps, is 63.8 ps at SS and 68.2 ps at FF.
+`make signoff` has not been run end to end from a clean checkout (see Use).
 
 ## RTL freeze
 
@@ -53,26 +49,26 @@ report, a review finding or a failing test.
 | tile latency, input to output register | at most 16 cycles | 15 | signoff `bench`, `tile-signoff-6` |
 | bank loop, read address to macro write | at most 26 cycles | 22 (asserted in `katla_bank`) | signoff `bench`, cluster bench |
 | tile cells | planned 26,000, ceiling 52,000 | 26,146 synthesized, 27,043 placed with taps and buffers | `tile-signoff-6` |
-| top cells | planned 18,000, ceiling 36,000 | 25,009 synthesized (24,985 in sign-off's count), 31,323 after the ECO stages | `cluster-route-5`, `cluster-signoff-4` |
+| top cells | planned 18,000, ceiling 36,000 | 25,009 synthesized (24,985 in sign-off's count), 31,215 after the ECO stages | `cluster-route-5`, `own-checks-6` |
 | tile utilization | 60% | 62.7% routed | `tile-signoff-6` |
 | tile outline | 1.4 wide for 1 tall | core 94.88 by 67.77 um (1.400), held since `tile-route-2` | own floorplan check |
 | cluster outline | two rows of four, channels at most 12 um | 448.0 by 243.6 um, widest channel 12.000 um | own cluster floorplan check |
 | tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode, hold +5.7 ps | `tile-signoff-6` |
-| cluster sign-off slack, four modes | 0 | setup +29.4 ps at SS (+29.7 ps func), +39.2 ps (bist), +839.9 ps (shift); hold +10.0 ps (FF) | `cluster-signoff-4` |
-| cluster clocks | sign-off's bars | port skew 66.2 ps at SS against 62.5 ps (TT and FF pass); clock-pin slew pass; tile clock pins 21 to 34 ps at SS after their buffers (130 to 428 ps before) | `cluster-signoff-4`, `cluster-route-7` |
-| routing | no overflow, clean | tile 0 markers; cluster 0 overflow, 0 markers after 7 rounds, 0 after each ECO stage | `tile-signoff-6`, `cluster-route-6`, `cluster-route-7` |
-| DRC and LVS | clean | tile pass; cluster LVS pass, DRC pass on 225 of the die's 1,125 windows | `tile-signoff-6`, `cluster-signoff-4` |
+| cluster sign-off slack, four modes | 0 | setup +33.5 ps at SS (func and capture), +35.1 ps (bist), +1,126.2 ps (shift); hold +8.6 ps (FF) | `cluster-signoff-5` |
+| cluster clocks | sign-off's bars | port skew 44.2 ps at SS, 46.4 ps at TT, 49.7 ps at FF against 62.5 ps; clock-pin slew 52.5 ps at TT against 60 ps; tile clock pins 21 to 34 ps at SS after their buffers (130 to 428 ps before) | `cluster-signoff-5`, `cluster-route-7` |
+| routing | no overflow, clean | tile 0 markers; cluster 0 overflow, 0 markers after 7 rounds, 0 after each ECO stage | `tile-signoff-6`, `cluster-route-6`, `cluster-route-7`, `cluster-route-8` |
+| DRC and LVS | clean | tile pass; cluster LVS pass, DRC pass on 225 of the die's 1,125 windows | `tile-signoff-6`, `cluster-signoff-5` |
 | tile clock | slew within sign-off's bar | skew 34.8 ps, port skew 21.0 ps, clock-pin slew 18.6 ps | `tile-signoff-6` |
 | tile port registers (own check) | spread at most 62.5 ps | pass at every corner and mode (31.3 ps at the slow corner) | `tile-signoff-6` (own checks) |
-| SLVT share | at most 35% of cells | tile 26.8%, cluster 15.5% (final databases) | own checks (`own-checks-4`, `own-checks-5`) |
-| scan chains | 12, lengths within 2% | tile 385 to 386 flops; cluster 3,476 to 3,486 (0.29%), eco3 database | own checks (`own-checks-4`, `own-checks-5`) |
-| scan shift simulation | every chain | pass on the tile's and the cluster's final netlists, the cluster with its test-mode synchronizer held on | own checks (`own-checks-4`, `own-checks-5`) |
-| memory BIST simulation | clean and faulty, every macro | pass on the cluster's eco3 netlist (R3, R4) | own checks (`own-checks-5`) |
-| four-state reset simulation | no control output unknown | tile pass (19 outputs); cluster pass (31 outputs, eco3 netlist) | own checks (`own-checks-4`, `own-checks-5`) |
-| power at the sweep | - | tile 9.79 mW, cluster 190.7 mW (178.9 mW in the macros' estimate; one run of `cluster-signoff-3` read 112.4 mW on the same database, not examined) | `tile-signoff-6`, `cluster-signoff-4` |
-| static IR drop | tile 0.3%, cluster 2.1% | tile 0.095%, cluster 0.793% | `tile-signoff-6`, `cluster-signoff-4` |
-| IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.095% + 0.793%) = 1.110%, pass | own checks (`own-checks-5`) |
-| flat timing across the hierarchy (own check) | 0 | PASS in every mode at both corners: setup +20.5 ps (func, SS), hold +2.8 ps (FF), +12.5 ps (SS); chain hops (R8) met in shift; capture-mode hops set false after their trace | own checks (`own-checks-5`) |
+| SLVT share | at most 35% of cells | tile 26.8%, cluster 16.0% (final databases) | own checks (`own-checks-4`, `own-checks-6`) |
+| scan chains | 12, lengths within 2% | tile 385 to 386 flops; cluster 3,476 to 3,486 (0.29%), eco5 database | own checks (`own-checks-4`, `own-checks-6`) |
+| scan shift simulation | every chain | pass on the tile's and the cluster's final netlists, the cluster with its test-mode synchronizer held on | own checks (`own-checks-4`, `own-checks-6`) |
+| memory BIST simulation | clean and faulty, every macro | pass on the cluster's eco5 netlist (R3, R4) | own checks (`own-checks-6`) |
+| four-state reset simulation | no control output unknown | tile pass (19 outputs); cluster pass (31 outputs, eco5 netlist) | own checks (`own-checks-4`, `own-checks-6`) |
+| power at the sweep | - | tile 9.79 mW, cluster 190.9 mW (mostly the macros' estimate; one run of `cluster-signoff-3` read 112.4 mW on its database, not examined) | `tile-signoff-6`, `cluster-signoff-5` |
+| static IR drop | tile 0.3%, cluster 2.1% | tile 0.095%, cluster 0.793% | `tile-signoff-6`, `cluster-signoff-5` |
+| IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.095% + 0.793%) = 1.110%, pass | own checks (`own-checks-6`) |
+| flat timing across the hierarchy (own check) | 0 | PASS in every mode at both corners: setup +14.6 ps (func, SS), hold +2.8 ps (FF), +12.5 ps (SS); chain hops (R8) met in shift; capture-mode hops set false after their trace | own checks (`own-checks-6`) |
 | mutants caught | 26 of 30, 14 of 20 | tile 29 and 20, cluster 28 and 19 | signoff `mutants` (doc/verification.rst) |
 | coverage, lines and branches | 90% | tile 100% and 99.1%, cluster 99.8% (890 of 892) and 98.4% | signoff `coverage` |
 
@@ -111,20 +107,20 @@ seen to fail on (`make test-own-checks`):
 | check | script or target | last result |
 | --- | --- | --- |
 | tile floorplan, utilization and scan rules | `scripts/check_floorplan.tcl` | pass on the tile's ECO database of `tile-signoff-6` |
-| cluster floorplan, bands, halo registers (R9), ports, chains and lengths | `make check-cluster-floorplan` | pass on the cluster's eco3 database of `cluster-route-7` |
-| scan chain definition for hand-off | `make scan-chain-def` (`doc/scan_chains.rst`) | written from the cluster's eco3 database, unchanged |
+| cluster floorplan, bands, halo registers (R9), ports, chains and lengths | `make check-cluster-floorplan` | pass on the cluster's eco5 database of `cluster-route-8` |
+| scan chain definition for hand-off | `make scan-chain-def` (`doc/scan_chains.rst`) | written from the cluster's eco5 database, unchanged |
 | scan shift through every chain | `make check-scan` | pass on the tile's and the cluster's final netlists (the cluster's test-mode synchronizer held on, as in sign-off's shift mode; without it 12 of 12 chains stop at the first tile) |
 | four-state reset simulation (Icarus) | `make check-reset`, `scripts/sim_reset_4state.sh` | pass on both final netlists (19 and 31 control outputs) |
 | MBIST on the cluster netlist, clean and with a fault (R3, R4) | `make check-bist` | pass on the cluster's final netlist |
-| flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | PASS in every mode at both corners (setup +20.5 ps at SS, hold +2.8 ps at FF); all 108 chain hops (R8) met in shift; in capture the hops into the tiles' scan_in latches are set false only after the check traces each latch to SI pins alone with SE held at 0 (it fails with scan_en left free) |
-| SLVT share at each level | `scripts/check_slvt.tcl` | tile 26.8%, cluster 15.5% |
-| clock insertion and skew at the port registers | `check-clocks` of each level's flow | tile pass at every corner and mode; cluster FAIL at every corner and mode (spread 97.2 ps at the slow corner, against 62.5 ps) |
+| flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | PASS in every mode at both corners (setup +14.6 ps at SS, hold +2.8 ps at FF); all 108 chain hops (R8) met in shift; in capture the hops into the tiles' scan_in latches are set false only after the check traces each latch to SI pins alone with SE held at 0 (it fails with scan_en left free) |
+| SLVT share at each level | `scripts/check_slvt.tcl` | tile 26.8%, cluster 16.0% |
+| clock insertion and skew at the port registers | `check-clocks` of each level's flow | tile pass at every corner and mode; cluster FAIL at every corner and mode (spread 63.8 ps at the slow corner, 65.0 ps at the typical, 68.2 ps at the fast one, against 62.5 ps; 97.2 ps on eco3), a listed miss |
 | static drop at 1.25 times the sweep power (R7) | `scripts/check_ir_margin.py` | 1.25 x (0.095% + 0.793%) = 1.110%, pass |
 
 The results are from the tile's ECO database of `tile-signoff-6`
-(`own-checks-4`) and the cluster's eco3 database of `cluster-route-7`
-(`own-checks-5`), where `make test-own-checks` also ran every bad input
-on the eco3 database (exit 0).
+(`own-checks-4`) and the cluster's eco5 database of `cluster-route-8`
+(`own-checks-6`), where `make test-own-checks` also ran every bad input
+on the eco5 database (exit 0).
 The records list the commands and their last lines, and the bad inputs run
 on each.
 
@@ -137,7 +133,7 @@ clock-pin slew against its own bar.
 ```
 make test            # what CI runs: model tests, benches, coverage and mutants, tile to global placement, checks
 make tile-views      # the tile to GDS, its ECO stage and its views under build/tile
-make cluster-views   # the cluster to GDS with the tile's views, its ECO stages (eco-clock, eco, eco2, eco3), views
+make cluster-views   # the cluster to GDS with the tile's views, its ECO stages (eco-clock, eco, eco2 to eco5), views
 make signoff         # both levels from a clean checkout, the signoff command at each, every own check
 ```
 
@@ -145,6 +141,6 @@ make signoff         # both levels from a clean checkout, the signoff command at
 and fails at the end if any step failed. It takes several hours, and it has
 not yet been run end to end from a clean checkout: each level's stages, its
 sign-off and the own checks have been run one by one on the databases that
-the records name (the cluster's four ECO stages up to eco3 take about 6 h, most of it in detailed
+the records name (the cluster's six ECO stages up to eco5 take about 9 h, most of it in detailed
 routing at 8 to 10 threads). `build/` may be a link to a cache folder; every
 result is rebuilt from committed files.

@@ -96,8 +96,8 @@ its status is kept in the README's results table and in the pending lists.
      - tile shift-mode constraints; ``make check-flat-timing`` reports the
        chain hops between tiles in shift mode: on the routed databases all 84
        tile-to-tile hops and the 24 top hops meet setup and hold at both
-       corners (``cluster-signoff-1``), and again on the final databases
-       (``own-checks-3``)
+       corners (``cluster-signoff-1``), and again on the eco3 and eco5
+       databases (``own-checks-5``, ``own-checks-6``)
    * - R9
      - With one south band the upper tiles' north edges lie within 2 um of
        the cluster edge, with no room for 136 halo_n registers.
@@ -106,7 +106,8 @@ its status is kept in the README's results table and in the pending lists.
      - ``scripts/check_cluster_floorplan.tcl`` (``make check-cluster-floorplan``), which
        finds the 144 halo_n edge registers (the 136 of the finding plus the receive
        valid and first bits) from the ports and fails if one lies outside the north band;
-       pass on the routed cluster (``cluster-signoff-1``)
+       pass on the routed cluster (``cluster-signoff-1``) and on the eco5 database
+       (``own-checks-6``)
    * - S1
      - A read-back sent after a RUN waits for the run to end with
        ``fab_rx_ready`` low. If a neighbour is reset the run waits forever

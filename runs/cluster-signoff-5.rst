@@ -72,3 +72,11 @@ The worst slew pin at SS is 0.8 ps under the limit, and hold at FF has
 every cluster run; the other windows were not run. LVS traced the GDS's metal
 to the cells' pins (ASAP7 has no LVS deck) and did not check inside the
 tiles.
+
+The power check was run again on the database of ``cluster-signoff-3``
+(``signoff run signoff/cluster.toml -D variant=eco --only power -j 4 --out
+build/signoff/cluster_power_eco``), whose first run had read 112.4 mW and
+second 190.7 mW. It read 190.66 mW. The lower reading equals that figure
+less the eight tiles at 9.787 mW each (78.3 mW), which the check adds from
+the tile's own run, so that run counted the top without its tiles. Why the
+tiles' share was missing in that run was not found; every later run has it.

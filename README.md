@@ -65,7 +65,7 @@ report, a review finding or a failing test.
 | scan shift simulation | every chain | pass on the tile's and the cluster's final netlists, the cluster with its test-mode synchronizer held on | own checks (`own-checks-4`, `own-checks-6`) |
 | memory BIST simulation | clean and faulty, every macro | pass on the cluster's eco5 netlist (R3, R4) | own checks (`own-checks-6`) |
 | four-state reset simulation | no control output unknown | tile pass (19 outputs); cluster pass (31 outputs, eco5 netlist) | own checks (`own-checks-4`, `own-checks-6`) |
-| power at the sweep | - | tile 9.79 mW, cluster 190.9 mW (mostly the macros' estimate; one run of `cluster-signoff-3` read 112.4 mW on its database, not examined) | `tile-signoff-6`, `cluster-signoff-5` |
+| power at the sweep | - | tile 9.79 mW, cluster 190.9 mW (the eight tiles at 9.787 mW each and the macros' estimate in it; one run of `cluster-signoff-3` read 112.4 mW, which is its database's 190.7 mW without the tiles' 78.3 mW) | `tile-signoff-6`, `cluster-signoff-5` |
 | static IR drop | tile 0.3%, cluster 2.1% | tile 0.095%, cluster 0.793% | `tile-signoff-6`, `cluster-signoff-5` |
 | IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.095% + 0.793%) = 1.110%, pass | own checks (`own-checks-6`) |
 | flat timing across the hierarchy (own check) | 0 | PASS in every mode at both corners: setup +14.6 ps (func, SS), hold +2.8 ps (FF), +12.5 ps (SS); chain hops (R8) met in shift; capture-mode hops set false after their trace | own checks (`own-checks-6`) |

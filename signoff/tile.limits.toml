@@ -26,3 +26,8 @@ uncertainty_ns = [0.010, 0.038]
 [[goal]]
 figure = "bench_tile_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+min = 6700
+max = 6850

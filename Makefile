@@ -13,6 +13,7 @@ include mk/cluster_checks.mk
 include mk/flat.mk
 include mk/bist.mk
 include mk/signoff.mk
+include mk/handoff.mk
 include mk/cells.mk
 
 .PHONY: test model-test vectors bench mutants flow-ci early check-floorplan \

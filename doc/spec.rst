@@ -561,21 +561,25 @@ TAP
 An IEEE 1149.1 controller with a 4-bit instruction register. The captured
 instruction is ``0001``. There is no boundary scan.
 
-===========  =====  ======  =========================================================
-instruction  code   length  data register
-===========  =====  ======  =========================================================
-IDCODE       0001   32      ``0x14B41001``: version 1, part ``0x4B41``, no
-                            manufacturer code; selected by Test-Logic-Reset
-MBIST_START  0010   1       bypass register; the MBIST start level is high while
-                            this instruction is in the instruction register
-MBIST_STATUS 0011   146     bit 0 done, bit 1 any fail, bit ``2 + 9m`` fail of
-                            macro ``m``, bits ``3 + 9m`` to ``10 + 9m`` its first
-                            failing address; copied from the ``clk`` side on the
-                            rising edge of the synchronized done, cleared by
-                            ``trst_n`` and by the next MBIST_START
-TEST_MODE    0100   1       test-mode register, written at Update-DR
-BYPASS       1111   1       captures 0; every unused code selects it too
-===========  =====  ======  =========================================================
+============  =====  ======  ==========================================================
+instruction   code   length  data register
+============  =====  ======  ==========================================================
+IDCODE        0001   32      ``0x14B41001``: version 1, part ``0x4B41``, no
+                             manufacturer code; selected in Test-Logic-Reset
+MBIST_START   0010   1       bypass register; the MBIST start level is high while
+                             this instruction is in the instruction register, and
+                             its Update-IR clears the MBIST status
+MBIST_STATUS  0011   146     bit 0 done, bit 1 any fail, bit ``2 + 9m`` fail of
+                             macro ``m``, bits ``3 + 9m`` to ``10 + 9m`` its first
+                             failing address; copied from the ``clk`` side on the
+                             first rising edge of the synchronized done after an
+                             MBIST_START, and cleared by ``trst_n``, in
+                             Test-Logic-Reset and at every Update-IR of MBIST_START
+TEST_MODE     0100   1       test-mode register, captured at Capture-DR and written
+                             at Update-DR; cleared by ``trst_n`` and in
+                             Test-Logic-Reset
+BYPASS        1111   1       captures 0; every code not listed selects it too
+============  =====  ======  ==========================================================
 
 Data registers shift least significant bit first. ``tap_tdo`` changes on the
 falling edge of ``tck``, and ``tap_tdo_en`` is high in Shift-IR and Shift-DR.
@@ -586,13 +590,22 @@ Floorplan
 Tile
 ~~~~
 
-The tile's core area is its placed cell area over 0.60, with a width of 1.4
-for each 1 of height. At about 3,300 um2 of cells that is 88 by 63 um. The
-stream and control pins are on the west edge, results on the east edge and the
-halo links on the north and south edges. Stream pins are on M4 and M6, halo
-pins on M5. The tile routes on M1 to M6 only. Its grid has M1 and M2 rails
-with M5 and M6 straps, and its supply pins are on M6. The four elements sit
-in a 2 by 2 arrangement between the input stage on the west and the output
+The tile's core is its cell area after scan insertion over 0.60, with a width
+of 1.4 for each 1 of height, on the row and site grid, and the die adds a
+1.08 um margin on every side. The netlist at window depth 8 has 3,516.0 um2
+of cells. Its flip-flops become scan flip-flops, 337.8 um2 more, and the 24
+lockup latches add 5.2 um2, so 3,859.0 um2 over 0.60 gives a core of 94.878
+by 67.770 um (6,429.9 um2) and a die of 97.038 by 69.930 um (6,785.9 um2)
+(runs record ``tile-synth-cts-2``). The cluster's floorplan is built on this
+die, which the tile flow holds from then on (``TILE_DIE``). With placement
+buffers, hold cells and taps the routed tile has 4,002.9 um2 of cells and a
+utilization of 62.7% (``tile-signoff-6``).
+
+The stream and control pins are on the west edge, results on the east edge
+and the halo links on the north and south edges. Stream pins are on M4 and M6,
+halo pins on M5. The tile routes on M1 to M6 only. Its grid has M1 and M2
+rails with M5 and M6 straps, and its supply pins are on M6. The four elements
+sit in a 2 by 2 arrangement between the input stage on the west and the output
 stage on the east.
 
 Cluster
@@ -600,8 +613,9 @@ Cluster
 
 Two rows of four tiles with channels of at most 12 um between tiles, between
 the rows and at the west and east edges. Channels carry repeaters only. The
-macros stand in two bands of eight, each macro 16.72 by 42 um with its pins on
-the west edge facing its bank logic:
+macros stand in two bands of eight, each macro 16.72 by 42 um. Bank 0 of a
+tile stands under the tile's west edge, mirrored, and bank 1 under its east
+edge, so that the pins of both face the bank logic between them:
 
 * the south band holds the lower row's macros (two under each tile) with their
   bank controllers, the sequencer, the configuration unit, MBIST, the TAP,
@@ -609,12 +623,56 @@ the west edge facing its bank logic:
 * the north band holds the upper row's macros with their bank controllers and
   the north halo edge registers.
 
-Both bands are about 46 um high, so the first outline is about
-``4 * 88 + 5 * 12 = 412`` by ``2 * 46 + 2 * 63 + 12 = 230`` um. Top signals
-route on M1 to M7 and over the tiles on M7 only. M8 and M9 carry power only.
-The top grid has M7 straps joined to the tiles' M6 pins, M5 straps over the
-macros' M4 pins, and wide M8 and M9 straps under a bump array of 50 um pitch
-with alternating VDD and VSS.
+Both bands are 46 um high, and the die follows the tile (runs record
+``cluster-place-1``):
+
+* across, ``4 * 97.038 + 5 * 12 = 448.2`` um, rounded down to 448.032 um;
+* up, ``2 * 46 + 2 * 69.930 + 12 = 243.9`` um, rounded down to 243.648 um.
+
+The die is 109,162.1 um2. Rounding down keeps every channel within 12 um with
+the tile origins on 0.048 um in x and 0.192 um in y, where the tiles' M4, M5
+and M6 pins lie on the cluster's tracks. The channels between tiles and at the
+east edge are 11.970 um wide, the west channel 12.000 um and the channel
+between the rows 11.862 um. The south band is 45.888 um high and the north
+band 46.038 um.
+
+Top signals route on M2 to M7, with M1 for the rails, and over the tiles on
+M7 only. M8 and M9 carry power only. The top grid has M7 straps joined to the
+tiles' M6 pins, M5 straps over the macros' M4 pins, and wide M8 and M9 straps
+under a bump array of 50 um pitch with alternating VDD and VSS.
+
+Size
+~~~~
+
+The top was planned at 18,000 cells. Synthesis gives 25,009 (runs record
+``cluster-route-5``): 24,985 standard cells and 24 macro instances, the 16
+macros and the 8 tiles. The top is over the plan mostly in the bank
+controllers, which register the 64-bit read, multiplexer, write and load data
+of both macros, and within the locked ceiling of 36,000. The first synthesis
+(``cluster-synth-1``) gave 25,020. The counts by unit are those of the
+hierarchical netlist of ``cluster-route-5``:
+
+================================  =========  ==========  ======
+unit                              instances  cells each  cells
+================================  =========  ==========  ======
+``katla_bank``                    8          2,042       16,336
+``katla_cfg``                     1          3,083       3,083
+``katla_seq``                     1          2,467       2,467
+``katla_tap``                     1          1,412       1,412
+``katla_mbist``                   1          1,037       1,037
+``katla_sync``                    3          5           15
+``katla_reset_sync``              1          6           6
+top level                                                629
+standard cells                                           24,985
+macros and tiles                  16 + 8                 24
+================================  =========  ==========  ======
+
+The top level holds the 288 halo edge registers and the two reset stages (290
+flip-flops with their 290 output inverters), 32 AND gates of the edge
+registers' synchronous resets, 15 buffers and 2 tie cells. After placement,
+the clock tree and the ECO stages the top has 31,215 cells
+(``own-checks-6``). The tile synthesizes to 26,146 cells against the 26,000
+planned (``tile-signoff-6``).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -86,7 +86,18 @@ FINAL ?= $(ECO)
 VIEWS = $(FINAL)/katla_tile.lef $(foreach corner,$(CORNERS),$(FINAL)/katla_tile_$(corner).lib)
 
 views: eco
-	$(MAKE) --no-print-directory -f flow/tile/Makefile $(VIEWS)
+	$(MAKE) --no-print-directory -f flow/tile/Makefile $(VIEWS) $(FINAL)/katla_tile_insertion.tcl
+
+# mean clock insertion at the port registers at each corner, in func, for the cluster's balance
+$(FINAL)/katla_tile_insertion.tcl: $(VIEWS) scripts/check_port_clocks.tcl
+	rm -f $@.tmp
+	$(foreach corner,$(CORNERS),CHECK_ODB=$(FINAL)/6_final.odb CHECK_CORNER=$(corner) CHECK_MODE=func \
+	  CHECK_LIBERTY="$(call corner_libs,$(LIBERTY_$(corner)))" CHECK_SPEF=$(FINAL)/katla_tile_$(corner).spef \
+	  $(CHECK_CLOCKS) > $(FINAL)/insertion_$(corner).log 2>&1 || true; \
+	  mean=$$(sed -n 's/^port registers $(corner) func: .*, mean \([0-9.]*\) ps, .*/\1/p' $(FINAL)/insertion_$(corner).log); \
+	  test -n "$$mean" || { echo "no insertion at $(corner), see $(FINAL)/insertion_$(corner).log"; exit 1; }; \
+	  echo "set ::tile_insertion($(corner)) $$mean" >> $@.tmp;)
+	mv $@.tmp $@
 
 $(FINAL)/katla_tile_%.lib: $(FINAL)/6_final.odb scripts/views.tcl constraints/tile/views.sdc
 	VIEW_RESULTS=$(FINAL) VIEW_NAME=katla_tile VIEW_CORNER=$* VIEW_SDC=constraints/tile/views.sdc \

@@ -50,13 +50,21 @@ export POST_DETAIL_PLACE_TCL = $(TILE_DIR)/place_repair.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(TILE_DIR)/cts_setup.tcl
 # Port budgets follow the built tree, so timing is repaired in POST_CTS_TCL after the SDC is
-# read again. Hold keeps 6 ps inside the tile, which flat timing across the cluster loses.
+# read again. Hold is repaired after the tree and after global routing to 12 ps: 6 ps that flat
+# timing across the cluster loses inside the tile, and 6 ps that extracted wires took from the
+# global router's estimate (+6.0 to +1.2 ps at the fast corner, tile-route-1), so that the
+# routed tile holds at least +5 ps at FF without a later stage.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 6
+export HOLD_SLACK_MARGIN = 12
+# Design repair keeps 10% under the slew and capacitance limits, so that the routed tile stays
+# at least 5% under them at every corner.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # route
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_DIR)/grt_layers.tcl
 
 # final
 export POST_FINAL_REPORT_TCL = $(TILE_DIR)/final_timing.tcl

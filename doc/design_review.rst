@@ -324,3 +324,110 @@ its status is kept in the README's results table and in the pending lists.
        sign-off's electrical check passes (``cluster-signoff-5``).
      - runs ``cluster-route-7``, ``cluster-route-8``; sign-off
        ``electrical``
+   * - C1
+     - The band trees are balanced to the tiles at SS. At FF the taps then
+       come 5 to 16 ps before the tiles' port registers (``cluster-clock-1``),
+       so every path from the top into a tile starts behind on hold, before
+       the 5% derate on the unshared part of both clock paths.
+     - high
+     - The flow's hold repair keeps 20 ps at the tiles' clock pins and 15 ps
+       elsewhere, after the tree and after global routing. Hold across the
+       boundary is judged by flat timing through both netlists at FF and by
+       sign-off through the views.
+     - own ``check-flat-timing``; sign-off ``slack`` (closure run)
+   * - C2
+     - The tiles and the bands share only the root and the trunk, about
+       106 ps at SS, so about 440 ps of each side's clock path is unshared
+       and takes the derate on every path between the top and a tile.
+     - high
+     - Branching the bands lower (at the H's arms or the columns) was worked
+       out on the figures of ``cluster-clock-1``: the band side would then
+       reach its registers about 150 ps after the tiles, and the delay
+       buffers needed at the tile drivers put the unshared delay back (about
+       930 ps summed over both sides, against 885 ps now). The branch stays
+       at the trunk.
+     - run ``cluster-clock-1``; sign-off ``slack`` (closure run)
+   * - C3
+     - The balance is made at one corner on the placement's estimate. The
+       spine is mostly wire and the bands mostly cells, whose delays move
+       differently from SS to FF, and routing adds detours.
+     - high
+     - The spine's and the bands' long nets take double width and spacing
+       on M4 to M7. The balance is reported at SS and FF after the tree, and
+       sign-off's port skew and the own port-register spread judge it at SS,
+       TT and FF on extracted wires. The spine's cells are not held
+       dont_touch: no repair edits a clock net.
+     - sign-off ``clocks``; own ``check-clocks`` (closure run)
+   * - C4
+     - The tiles' views take a sharp edge at the clock pin. The spine gives
+       18.6 ps at SS on the placement's estimate, so the tile's first clock
+       stage is a little slower than its view says, by an amount that moves
+       with the corner.
+     - medium
+     - Not changed. Flat timing reads the tiles' netlists behind the routed
+       spine and shows the difference.
+     - own ``check-flat-timing`` (closure run)
+   * - C5
+     - The sequencer's 32 clock gates are sinks of their tap's tree and their
+       output nets are given to the builder on their own, so their 416
+       registers could come late by the gate's delay.
+     - high
+     - Measured: the 416 registers read 539 to 584 ps at SS against taps of
+       544 to 559 ps (``cluster-clock-1``); the builder counts each gate's
+       tree into its balance. No change.
+     - run ``cluster-clock-1``; sign-off ``clocks`` and ``slack``
+   * - C6
+     - The SRAM clock pins are plain sinks, while every macro input needs
+       about 50 ps of hold from a typical-only view, on pins packed along one
+       edge.
+     - medium
+     - The SRAMs are sinks of their section's tap, balanced by the builder
+       (hung on leaves after it, they made those leaves up to 20 ps late).
+       Their inputs' hold is repaired with delay cells, and sign-off times
+       every macro pin at SS and FF with a 10% derate on the view.
+     - sign-off ``slack`` (closure run)
+   * - C7
+     - One delay buffer is about 26 ps at SS, so the balance leaves up to
+       13 ps between taps at SS and about 7 ps at FF.
+     - medium
+     - Measured 539 to 559 ps at SS and 294 to 305 ps at FF across the eight
+       taps. A finer last step was not built.
+     - run ``cluster-clock-1``; sign-off ``clocks``
+   * - C8
+     - tck's 324 sinks are given to the builder as one net, and scan hops
+       between band sections have no lockup latch.
+     - medium
+     - The TAP and MBIST's tck side stand in the south band. Every top flop
+       is on one clk tree; the hops between sections are timed in shift at
+       both corners by sign-off and repaired for hold by the flow, and the
+       chains are flushed by the own scan simulation.
+     - sign-off ``slack`` and ``crossings``; own ``check-scan``
+   * - C9
+     - Slew was read only at the tiles' pins. Buffer inputs at the far end of
+       the 109 to 118 um segments read 74 to 86 ps at SS on the estimate.
+     - medium
+     - Double-width rule on those nets (C3). Sign-off reads every register
+       and macro clock pin at TT against 60 ps, and every pin against the
+       Liberty limits at SS and FF.
+     - sign-off ``clocks`` and ``electrical`` (closure run)
+   * - C10
+     - The spine's layer, width and shielding are not given, and its long
+       wires run beside other clock and data nets.
+     - medium
+     - Double width and spacing on M4 to M7. No shielding command exists in
+       the flow, the kit's LEF gives no current limit, and coupling is not
+       analysed by the timer; this stays listed.
+     - not covered
+   * - C11
+     - The insertion is about 550 ps at SS and 310 ps at FF, 44% of the
+       period, and the port budgets count from the mean register arrival.
+     - medium
+     - The integration notes give the insertion at the clock pin and the
+       arrival at the port registers at each corner.
+     - ``doc/integration.rst``
+   * - C12
+     - The tile is 97.038 by 69.930 um, 1.388 to 1 rather than 1.4 to 1.
+     - low
+     - The die was set at RTL freeze on the row and site grid and lies within
+       the locked outline of 6,700 to 6,850 um2 (6,785.9 um2). No change.
+     - sign-off ``goals`` (``die_area_um2``)

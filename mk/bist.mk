@@ -1,6 +1,6 @@
 # the final netlists are those of the eco variants, which the timing ECO writes at both levels
 BIST_DIR ?= build/bist
-BIST_NETLIST ?= build/cluster/results/asap7/cluster/eco5/6_final.v
+BIST_NETLIST ?= build/cluster/results/asap7/cluster/eco/6_final.v
 BIST_TILE_NETLIST ?= build/tile/results/asap7/tile/eco/6_final.v
 
 # with BIST_ODB set, the cluster netlist is written from that database instead,

@@ -4,7 +4,7 @@ CELLS_WORK ?= build/cells
 CELLS_TILE_SYNTH ?= build/tile/results/asap7/tile/base/1_2_yosys.v
 CELLS_TILE_FINAL ?= build/tile/results/asap7/tile/eco/6_final.odb
 CELLS_CLUSTER_SYNTH ?= build/cluster/results/asap7/cluster/base/1_2_yosys.v
-CELLS_CLUSTER_FINAL ?= build/cluster/results/asap7/cluster/eco5/6_final.odb
+CELLS_CLUSTER_FINAL ?= build/cluster/results/asap7/cluster/eco/6_final.odb
 CELL_CLASSES = openroad -no_splash -no_init -threads 1 -exit scripts/cell_classes.tcl
 
 .PHONY: report-cells-tile report-cells-cluster test-cell-classes report-reg2reg-tile test-reg2reg

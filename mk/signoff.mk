@@ -1,34 +1,59 @@
 # Full sign-off: both levels rebuilt to GDS with their ECO stage and views, the signoff command
-# at each level, and the project's own checks on the final databases and netlists. Every step
-# runs even when an earlier one fails; its exit code and log go to $(SIGNOFF_STATUS), and the
-# summary at the end fails when any step did.
+# at each level, the project's own checks on the final databases and netlists, and the hand-off
+# views. Independent steps run side by side on pinned threads: the tile's flow beside the
+# cluster's synthesis, the tile's sign-off beside the cluster's flow, and the own checks that
+# need no sign-off output beside the cluster's sign-off. Every step runs even when an earlier
+# one fails; its exit code, time and log go to $(SIGNOFF_STATUS), and the summary at the end
+# fails when any step did. `make release` is the same run with sign-off's release bars.
 
 SIGNOFF_STATUS = build/signoff-status
 TILE_FINAL = build/tile/results/asap7/tile/eco
-CLUSTER_FINAL = build/cluster/results/asap7/cluster/eco5
+CLUSTER_FINAL = build/cluster/results/asap7/cluster/eco
+SIGNOFF_ARGS ?=
+TILE_FLOW_CORES ?= 10
+CLUSTER_FLOW_CORES ?= 10
 
-# run one step, keep its log and exit code, show its last lines
-step = mkdir -p $(SIGNOFF_STATUS); \
+# run one step, keep its log, exit code and time, show its last lines
+step = mkdir -p $(SIGNOFF_STATUS); start=$$(date +%s); \
   ( $(2) ) > $(SIGNOFF_STATUS)/$(1).log 2>&1; \
-  echo $$? > $(SIGNOFF_STATUS)/$(1).rc; \
-  echo "== $(1): exit $$(cat $(SIGNOFF_STATUS)/$(1).rc)"; tail -n 4 $(SIGNOFF_STATUS)/$(1).log
+  echo $$? > $(SIGNOFF_STATUS)/$(1).rc; echo $$(( $$(date +%s) - start )) > $(SIGNOFF_STATUS)/$(1).time; \
+  echo "== $(1): exit $$(cat $(SIGNOFF_STATUS)/$(1).rc), $$(cat $(SIGNOFF_STATUS)/$(1).time) s"; \
+  tail -n 4 $(SIGNOFF_STATUS)/$(1).log
 
-.PHONY: signoff signoff-build signoff-run signoff-checks signoff-summary test-own-checks
+.PHONY: signoff release signoff-phase-1 signoff-phase-2 signoff-phase-3 signoff-phase-4 \
+  signoff-tile-flow signoff-cluster-synth signoff-tile-run signoff-cluster-flow signoff-cluster-run \
+  signoff-checks signoff-after signoff-summary test-own-checks
 
-signoff: signoff-build
-	$(MAKE) --no-print-directory -k signoff-run signoff-checks; \
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
+	date +%s > $(SIGNOFF_STATUS)/start
+	$(MAKE) --no-print-directory -j 2 signoff-tile-flow signoff-cluster-synth
+	$(MAKE) --no-print-directory -j 2 signoff-tile-run signoff-cluster-flow
+	$(MAKE) --no-print-directory -j 2 signoff-cluster-run signoff-checks
+	$(MAKE) --no-print-directory signoff-after
 	$(MAKE) --no-print-directory signoff-summary
 
-# both levels to their views; the tile's views are the cluster's macro
-signoff-build:
-	rm -rf $(SIGNOFF_STATUS)
-	$(call step,tile-flow,$(TILE) views)
-	$(call step,cluster-flow,$(CLUSTER) views)
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 
-signoff-run:
-	$(call step,signoff-tile,signoff run signoff/tile.toml -j 8)
-	$(call step,signoff-cluster,signoff run signoff/cluster.toml -j 8)
+# the tile to its views, the cluster's synthesis, which needs no view of the tile
+signoff-tile-flow:
+	$(call step,tile-flow,$(TILE) views NUM_CORES=$(TILE_FLOW_CORES))
 
+signoff-cluster-synth:
+	$(call step,cluster-synth,$(CLUSTER) synth)
+
+signoff-tile-run:
+	$(call step,signoff-tile,signoff run signoff/tile.toml -j 4 $(SIGNOFF_ARGS))
+
+signoff-cluster-flow:
+	$(call step,cluster-flow,$(CLUSTER) views NUM_CORES=$(CLUSTER_FLOW_CORES))
+
+signoff-cluster-run:
+	$(call step,signoff-cluster,signoff run signoff/cluster.toml -j 8 $(SIGNOFF_ARGS))
+
+# own checks on the final databases and netlists, beside the cluster's sign-off
 signoff-checks:
 	$(call step,tile-floorplan,TILE_ODB=$(TILE_FINAL)/6_final.odb TILE_CONFIG=flow/tile/config.mk \
 	  openroad -no_splash -no_init -threads 1 -exit scripts/check_floorplan.tcl)
@@ -52,15 +77,23 @@ signoff-checks:
 	$(call step,cluster-reset-4state,scripts/sim_reset_4state.sh cluster netlist \
 	  $(CLUSTER_FINAL)/6_final.v $(TILE_FINAL)/6_final.v)
 	$(call step,bist-netlist,$(MAKE) --no-print-directory check-bist)
+	$(call step,tile-cells,$(MAKE) --no-print-directory report-cells-tile)
+	$(call step,cluster-cells,$(MAKE) --no-print-directory report-cells-cluster)
+
+# checks that read sign-off's outputs, and the hand-off views
+signoff-after:
 	$(call step,flat-timing,$(MAKE) --no-print-directory check-flat-timing)
 	$(call step,ir-margin,$(PYTHON) scripts/check_ir_margin.py)
+	$(call step,tile-reg2reg,$(MAKE) --no-print-directory report-reg2reg-tile)
 	$(call step,bad-inputs,$(MAKE) --no-print-directory test-own-checks)
+	$(call step,handoff,$(MAKE) --no-print-directory handoff)
 
 signoff-summary:
 	@status=0; for rc in $(SIGNOFF_STATUS)/*.rc; do \
-	  code=$$(cat $$rc); name=$$(basename $$rc .rc); \
-	  if [ "$$code" = 0 ]; then echo "pass  $$name"; else echo "FAIL  $$name (exit $$code)"; status=1; fi; \
+	  code=$$(cat $$rc); name=$$(basename $$rc .rc); time=$$(cat $(SIGNOFF_STATUS)/$$name.time); \
+	  if [ "$$code" = 0 ]; then echo "pass  $$name ($$time s)"; else echo "FAIL  $$name (exit $$code, $$time s)"; status=1; fi; \
 	done; \
+	echo "wall time $$(( $$(date +%s) - $$(cat $(SIGNOFF_STATUS)/start) )) s"; \
 	grep -h '^SIGNOFF ' $(SIGNOFF_STATUS)/signoff-*.log || { echo "no signoff verdict"; status=1; }; \
 	exit $$status
 
@@ -79,3 +112,6 @@ test-own-checks:
 	! $(PYTHON) scripts/check_ir_margin.py --tile tests/cases/ir_tile_report.json \
 	  --cluster tests/cases/ir_cluster_not_run.json > build/checks/ir_not_run.log 2>&1
 	grep 'has no ir check' build/checks/ir_not_run.log
+	$(MAKE) --no-print-directory test-cell-classes
+	$(MAKE) --no-print-directory test-reg2reg
+	$(MAKE) --no-print-directory test-handoff

@@ -5,7 +5,7 @@ design = "designs/cluster.json"
 # cluster's earlier ones)
 [vars]
 tile = "build/tile/results/asap7/tile/eco"
-variant = "eco5"
+variant = "eco"
 
 [[macro]]
 name = "katla_tile"

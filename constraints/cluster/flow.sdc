@@ -5,11 +5,13 @@ create_clock -name clk -period 1250 [get_ports clk]
 set_clock_uncertainty -setup 38 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 # Hold margin at the tiles' inputs, for the flow's repair only. A tile's Liberty view gives each
-# input a fixed hold time, which this SDC's derates do not reach; in flat timing, through the
-# tile's netlist and wires, the tile's clock and input paths take them, and hold at tile 4's halo
-# inputs read 29 ps worse than through the view (own flat timing on cluster-route-5). This pin
-# uncertainty replaces the clock's 10 ps at the tiles' clock pins, on paths that they capture.
-set_clock_uncertainty -hold 40 [get_pins {g_tile[*].u_tile/clk}]
+# input a fixed hold time, which this SDC's derates do not reach; in flat timing the tile's own
+# clock and input paths take them, 5% of its 129 ps of insertion at FF and of the input's early
+# path, about 10 ps. This pin uncertainty replaces the clock's 10 ps at the tiles' clock pins,
+# on paths that they capture. It was 40 ps while a slow edge reached the tiles' pins, which the
+# views, built for a sharp edge, read about 60 ps early (cluster-route-7); the spine now drives
+# every pin with under 20 ps of slew.
+set_clock_uncertainty -hold 20 [get_pins {g_tile[*].u_tile/clk}]
 
 # tck
 create_clock -name tck -period 50000 [get_ports tck]

@@ -10,6 +10,7 @@ TILE_VIEWS ?= build/tile/results/asap7/tile/eco
 export TILE_LEF = $(TILE_VIEWS)/katla_tile.lef
 TILE_LIB_SLOW = $(TILE_VIEWS)/katla_tile_slow.lib
 TILE_LIB_FAST = $(TILE_VIEWS)/katla_tile_fast.lib
+export TILE_INSERTION = $(TILE_VIEWS)/katla_tile_insertion.tcl
 
 # the SRAM comes from the platform, which has no GDS for it
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -64,31 +65,42 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
+# The global placer draws about 6,000 cells towards the tiles' edge pins, over the tiles and the
+# channels, whose hard blockages it does not honour. Legalization takes them back to the bands,
+# up to 76 um (the tile rows' half-height, 281 rows) away, beyond its default reach of 100 rows.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 300}
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_repair.tcl
 
 # clock tree and repair
-# Clock wires are estimated on M5, and the tree takes LVT buffers of the tile's sizes.
+# Clock wires are estimated on M5, and the tree takes LVT buffers of the tile's sizes. The
+# spine, the band taps and their balance are the cluster's own (clock_tree.tcl,
+# clock_balance.tcl); the builder grows the trees below the eight taps.
 export LAYER_PARASITICS_FILE = $(HOOKS)/parasitics.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL = $(HOOKS)/cts_setup.tcl
-export HOLD_SLACK_MARGIN = 10
+export PRE_CTS_TCL = $(HOOKS)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
 export CLUSTER_SDC = $(SDC_FILE)
+# Hold is repaired after the tree and after global routing to 15 ps, so that the routed cluster
+# holds at least +5 ps at FF. Design repair keeps 10% under the slew and capacitance limits.
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+# Wires over 150 um get repeaters in design repair: a read-back wire of 223 um from one BUFx16f
+# left 414 ps of slew at the slow corner (cluster-signoff-2).
+export MAX_WIRE_LENGTH = 150
 
 # routing
 # signals to M7; M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
-# The flow's repair after global routing crawled for 45 minutes on hold at the sequencer's scan
-# inputs (run record cluster-route-2). The cluster's own repair after global routing
-# (grt_repair.tcl) repairs slew, capacitance and setup; hold, which took 20 s an iteration there
-# (cluster-route-5), is left to the ECO stage on the routed database.
+# The cluster repairs after global routing in its own hook (grt_repair.tcl), in place of the
+# flow's, which crawled for 45 minutes on hold at the sequencer's scan inputs (cluster-route-2).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_repair.tcl
-export GRT_HOLD_ITERATIONS = 0
-# the layer settings are stored at the floorplan, so global routing reads them again
-export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/fastroute.tcl
+export GRT_HOLD_ITERATIONS = 30
+# placement keeps the floorplan's layer margins; global routing takes its own
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_layers.tcl
 export PRE_FINAL_REPORT_TCL = $(HOOKS)/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1

@@ -1,12 +1,9 @@
 # Repair on the global route's parasitics, before detailed routing.
-# The routed cluster of cluster-route-4 skipped all repair after the tree, and sign-off then
-# found long read-back nets into the configuration unit at 118 fF (setup -585.7 ps) and the
-# sequencer's word clocks behind a clock net of 57 fF (hold -194.2 ps): the placement's
-# estimate had seen neither. The global route sees both, so slew, capacitance, setup and hold
-# are repaired here, with the router following each edit. Hold repair here once ran for 45
-# minutes without end on the sequencer's gated scan inputs (cluster-route-2), and at 20 s an
-# iteration again in cluster-route-5 (90 iterations, worst -10.7 ps unchanged), so it runs here
-# only if GRT_HOLD_ITERATIONS is above 0; the ECO stage on the routed database repairs hold.
+# The placement's estimate misses long read-back nets into the configuration unit (118 fF in
+# cluster-route-4) and wires on the word clocks, which the global route sees. Slew,
+# capacitance, setup and hold are repaired here with the router following each edit. Hold repair
+# is bounded by GRT_HOLD_ITERATIONS: it once ran at 20 s an iteration without progress
+# (cluster-route-5), when the tree's hold repair had left thousands of endpoints to it.
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -15,6 +12,7 @@ repair_design_helper
 repair_timing_helper -setup
 if {$::env(GRT_HOLD_ITERATIONS) > 0} {
   repair_timing_helper -hold -max_iterations $::env(GRT_HOLD_ITERATIONS)
+  source scripts/hold_at_load.tcl
 }
 detailed_placement
 check_placement

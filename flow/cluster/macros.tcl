@@ -38,8 +38,10 @@ foreach inst [$block getInsts] {
   place_fixed $inst $x $y [expr {$bank == 0 ? "MY" : "R0"}]
 }
 
-# channels hold repeaters only: soft blockages keep the placer out, while the
-# legalizer still takes buffers there
+# channels hold repeaters only
+# Hard blockages keep placement's cells in the bands: with soft ones the global placer drew 577
+# south-band cells towards the tiles' edge pins into the channels (cluster-route-8). The
+# clock-tree stage makes them soft, so that clock, repair and hold buffers can stand there.
 set rows_bottom [lindex $::katla::row_y 0]
 set rows_top [expr {[lindex $::katla::row_y 1] + $::katla::tile_height}]
 set edges [list 0.0]
@@ -48,15 +50,13 @@ foreach x $::katla::column_x {
 }
 lappend edges $::katla::die_width
 foreach {left right} $edges {
-  set blockage [odb::dbBlockage_create $block [katla::um $left] [katla::um $rows_bottom] \
-    [katla::um $right] [katla::um $rows_top]]
-  $blockage setSoft
+  odb::dbBlockage_create $block [katla::um $left] [katla::um $rows_bottom] \
+    [katla::um $right] [katla::um $rows_top]
 }
 set middle_bottom [expr {$rows_bottom + $::katla::tile_height}]
 set middle_top [lindex $::katla::row_y 1]
-set blockage [odb::dbBlockage_create $block 0 [katla::um $middle_bottom] \
-  [katla::um $::katla::die_width] [katla::um $middle_top]]
-$blockage setSoft
+odb::dbBlockage_create $block 0 [katla::um $middle_bottom] \
+  [katla::um $::katla::die_width] [katla::um $middle_top]
 
 # bands: each bank loop should stay in the band of its tile row, banks 4 to 7
 # and the north halo registers in the north band, the rest in the south band.

@@ -477,16 +477,46 @@ Clocks and modes
 ----------------
 
 ``clk`` drives every register of the top, the 16 macro clock pins and the 8
-tile clock pins. The top's tree is balanced to the tile's own insertion delay,
-so that the top's registers, the macros and the tiles' registers see the same
-mean arrival. ``tck`` is asynchronous to ``clk`` in every mode.
+tile clock pins. The top's registers are balanced to the tiles' port registers,
+so that both see the same mean arrival. ``tck`` is asynchronous to ``clk`` in
+every mode.
 
-The tile's Liberty gives its clock pin a clock-tree path (172 to 217 ps at the
-slow corner in run ``tile-signoff-1``), which the tree builder takes as the
-tiles' insertion delay on a macro tree of its own. The SRAMs' clock pins are
-not on that tree: they hang on the nearest leaf of the register tree, because
-the macro tree reaches the tile pins about 200 ps before the registers. Every
-SRAM input needs about 50 ps of hold, which is repaired with HB delay cells.
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The distribution is drawn from the floorplan before the tree builder runs
+(``flow/cluster/clock_tree.tcl``), and every buffer of it stands in a channel
+or a band, never over a tile or a macro.
+
+* Tile spine. A root buffer beside the ``clk`` port feeds a trunk buffer where
+  the centre-line channel meets the channel between the tile rows. From there
+  an H runs along that channel: its centre stands midway between the west
+  channels of columns 0 and 3, its two arms midway between columns 0 and 1 and
+  between columns 2 and 3. One buffer stands where each column's west channel
+  meets the H, midway in height between that column's two clock pins, and a
+  BUFx8 stands beside each tile's clock pin. The eight tiles are identical R0
+  copies, so every pin sees the same buffers and the same wire, and the pins
+  get a sharp edge, as the tiles' views assume.
+* Band taps. A branch buffer on the trunk feeds an H along the middle of each
+  band, through the centre-line channel, with four taps in each band, one at
+  the centre of each tile column's section. Every register, clock gate and
+  macro clock pin of the top belongs to the tap of its band and section, and
+  the tree builder grows one tree under each tap, about one tile wide, and the
+  sequencer's gated clocks below them. The builder never sees a tile pin.
+* Threshold voltage. The spine, the taps and the builder's buffers are LVT,
+  as the tiles' own trees are, so that both sides of the balance move alike
+  from corner to corner.
+* Wires. The spine's and the bands' long nets take double width and spacing
+  on M4 to M7.
+* Balance. After the builder, at the slow corner, the tiles' port registers
+  are taken at the mean pin arrival plus the tiles' own insertion to their
+  port registers, which the tile flow writes beside its views. Every tap, and
+  the spine's H, whose mean arrival lies more than half a delay step before
+  the latest of them gets BUFx4 delay buffers ahead of it
+  (``flow/cluster/clock_balance.tcl``).
+
+Every SRAM input needs about 50 ps of hold, which is repaired with HB delay
+cells.
 
 =======  ==========  =========================================================
 mode     clk period  case analysis

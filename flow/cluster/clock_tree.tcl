@@ -16,10 +16,6 @@ configure_cts_characterization -max_slew 60
 
 set block [ord::get_db_block]
 
-# channels open to buffers from here on
-foreach blockage [$block getBlockages] {
-  if {[$blockage getInstance] eq "NULL"} { $blockage setSoft }
-}
 set dbu [$block getDbUnitsPerMicron]
 set clk_net [[$block findBTerm clk] getNet]
 

@@ -64,11 +64,7 @@ export PDN_TCL = $(HOOKS)/pdn.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
-# The global placer draws about 6,000 cells towards the tiles' edge pins, over the tiles and the
-# channels, whose hard blockages it does not honour. Legalization takes them back to the bands,
-# up to 76 um (the tile rows' half-height, 281 rows) away, beyond its default reach of 100 rows.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 300}
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_repair.tcl
 
 # clock tree and repair

@@ -38,10 +38,9 @@ foreach inst [$block getInsts] {
   place_fixed $inst $x $y [expr {$bank == 0 ? "MY" : "R0"}]
 }
 
-# channels hold repeaters only
-# Hard blockages keep placement's cells in the bands: with soft ones the global placer drew 577
-# south-band cells towards the tiles' edge pins into the channels (cluster-route-8). The
-# clock-tree stage makes them soft, so that clock, repair and hold buffers can stand there.
+# channels hold repeaters only: soft blockages keep the placer's density out, while the
+# legalizer still takes buffers there; band_snap.tcl takes back to the bands the logic that the
+# global placer draws towards the tiles' edge pins
 set rows_bottom [lindex $::katla::row_y 0]
 set rows_top [expr {[lindex $::katla::row_y 1] + $::katla::tile_height}]
 set edges [list 0.0]
@@ -50,13 +49,15 @@ foreach x $::katla::column_x {
 }
 lappend edges $::katla::die_width
 foreach {left right} $edges {
-  odb::dbBlockage_create $block [katla::um $left] [katla::um $rows_bottom] \
-    [katla::um $right] [katla::um $rows_top]
+  set blockage [odb::dbBlockage_create $block [katla::um $left] [katla::um $rows_bottom] \
+    [katla::um $right] [katla::um $rows_top]]
+  $blockage setSoft
 }
 set middle_bottom [expr {$rows_bottom + $::katla::tile_height}]
 set middle_top [lindex $::katla::row_y 1]
-odb::dbBlockage_create $block 0 [katla::um $middle_bottom] \
-  [katla::um $::katla::die_width] [katla::um $middle_top]
+set blockage [odb::dbBlockage_create $block 0 [katla::um $middle_bottom] \
+  [katla::um $::katla::die_width] [katla::um $middle_top]]
+$blockage setSoft
 
 # bands: each bank loop should stay in the band of its tile row, banks 4 to 7
 # and the north halo registers in the north band, the rest in the south band.

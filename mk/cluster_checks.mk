@@ -35,6 +35,7 @@ test-cluster-checks:
 	grep -F 'FAIL g_tile\[6\].u_tile is in MX, not R0' $(CLUSTER_BAD)/floorplan.log
 	grep -F 'FAIL macro g_bank\[2\].g_macro\[1\].u_sram/u_macro has its pins on the east side, not facing its bank logic on the west' $(CLUSTER_BAD)/floorplan.log
 	grep -E '^FAIL halo_n register halo_n_tx_data\\\[5\\\]\S* \(halo_n_tx_data\[5\]\) at y 20.250 um is outside the north band$$' $(CLUSTER_BAD)/floorplan.log
+	grep -E '^FAIL logic cell u_cfg/\S+ stands between the bands$$' $(CLUSTER_BAD)/floorplan.log
 	grep -F 'FAIL port fab_rx_valid is not on the south edge' $(CLUSTER_BAD)/floorplan.log
 	grep -F 'FAIL port halo_n_rx_data[0] is on M8, above M7' $(CLUSTER_BAD)/floorplan.log
 	grep -F 'FAIL 1 signal nets are wired above M7, first halo_n_rx_data[1]' $(CLUSTER_BAD)/floorplan.log

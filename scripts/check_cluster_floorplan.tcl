@@ -203,6 +203,24 @@ foreach first $macros {
 puts "macros: [llength $macros], [dict get $band_count south] in the south band, [dict get $band_count north] in the north band,\
   [join [lmap {key names} $pin_sides { format "%d %s with pins %s" [llength $names] {*}$key }] {, }]"
 
+# Channels carry repeaters only: every cell of the top's logic stands in a band. Cells that the
+# flow adds after placement (clock tree, repair and hold buffers, fill) may stand in a channel.
+set added {^(clkbuf_|clkload|clkinv|clk_spine_|clk_band|delaybuf_|place[0-9]|wire[0-9]|max_cap|max_length|fanout|split|rebuffer|input[0-9]|output[0-9]|load_slew|clone|hold[0-9]|TAP_|PHY_|FILLER|DECAP|TIE)}
+set outside {}
+set logic 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+  set name [$inst getName]
+  set leaf [lindex [split $name /] end]
+  if {[regexp $added $leaf] || [[$inst getMaster] getType] ne "CORE"} continue
+  incr logic
+  set box [$inst getBBox]
+  if {[$box yMin] >= $south_top && [$box yMax] <= $north_bottom} { lappend outside $name }
+}
+foreach name [lrange $outside 0 19] { fail "logic cell $name stands between the bands" }
+if {[llength $outside] > 20} { fail "[expr {[llength $outside] - 20}] more logic cells stand between the bands" }
+puts "band logic: $logic cells, [expr {$logic - [llength $outside]}] in the bands"
+
 # bank logic kept to its tile's column and band, a figure only
 set bank_cells {}
 foreach inst [$block getInsts] {

@@ -1,8 +1,8 @@
 # A placed cluster with one fault per floorplan rule: tile 1 moved 2.030 um east so that the
 # channel west of it is 14 um, tile 6 mirrored, macro 1 of bank 2 mirrored so that its pins face
 # away from its bank logic, the halo_n register of halo_n_tx_data[5] moved into the south band,
-# fab_rx_valid on the north edge, halo_n_rx_data[0] on M8, and the net of halo_n_rx_data[1]
-# wired on M8.
+# fab_rx_valid on the north edge, halo_n_rx_data[0] on M8, the net of halo_n_rx_data[1]
+# wired on M8, and the configuration unit's first register in the channel between the rows.
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -39,6 +39,16 @@ while 1 {
 }
 move $register [[$register getBBox] xMin] 20250
 puts "moved [$register getName] to y 20.250 um"
+
+# a register of the configuration unit in the middle channel
+foreach inst [$block getInsts] {
+  if {[string match {u_cfg/*} [$inst getName]] && [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    set channel_cell $inst
+    break
+  }
+}
+move $channel_cell [[$channel_cell getBBox] xMin] 120000
+puts "moved [$channel_cell getName] into the channel between the rows"
 
 set pin [lindex [[$block findBTerm fab_rx_valid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]

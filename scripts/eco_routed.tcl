@@ -294,16 +294,40 @@ global_route -end_incremental
 set route_args [list -output_drc $::env(ECO_REPORTS)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 
 # A pin beside a new cell can lose its access point on a net that was not touched (DRT-1231).
-# The router then starts again from the guides with every signal wire removed.
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} { error $message }
-  puts "eco: $message, every signal net is routed again from its guide"
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# The nets of the named pin's cell and of every cell within 3 um of it are then routed again, up
+# to five times; routing every signal net again from its guide (the last resort) took as long
+# as the first detailed route (the tile's ECO in tile-route-3).
+set attempt 0
+while {[catch {detailed_route {*}$route_args} message]} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin_name] &&
+      ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} { error $message }
+  incr attempt
+  set owner [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$owner eq "NULL" || $attempt > 5} {
+    puts "eco: $message, every signal net is routed again from its guide"
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route {*}$route_args
+    break
   }
-  detailed_route {*}$route_args
+  set box [$owner getBBox]
+  set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+  set freed 0
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin ||
+        [$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr freed }
+    }
+  }
+  puts "eco: $pin_name has no access point; $freed nets within 3 um of it routed again (attempt $attempt)"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -62,7 +62,12 @@ final: route
 	$(ORFS) finish
 
 # timing ECO on the routed database, with the dropped clock pins joined, as the eco variant;
-# the flow's run target pipes its log through tee, so the result file is the test of success
+# the flow's run target pipes its log through tee, so the result file is the test of success.
+# It repairs what the routed database misses: hold under the 6 ps that flat timing loses inside
+# the tile, and pins within 5% of a slew or capacitance limit. The flow's own margins (12 ps,
+# 10%) are for the estimates before routing.
+ECO_HOLD_MARGIN ?= 6
+ECO_ELECTRICAL_MARGIN ?= 5
 ECO = $(WORK)/results/asap7/tile/eco
 eco: final
 	rm -f $(ECO)/6_1_fill.odb
@@ -70,7 +75,8 @@ eco: final
 	ECO_SDC=$(TILE_SDC) ECO_PRE_TCL=flow/tile/eco_setup.tcl ECO_RESULTS=$(ECO) \
 	  ECO_DRC_REPORT=$(WORK)/reports/asap7/tile/base/5_route_drc.rpt \
 	  ECO_REPORTS=$(WORK)/reports/asap7/tile/eco \
-	  $(ORFS) run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco
+	  $(ORFS) run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco \
+	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_ELECTRICAL_MARGIN) CAP_MARGIN=$(ECO_ELECTRICAL_MARGIN)
 	test -f $(ECO)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -41,8 +41,12 @@ floorplan place cts grt route finish:
 # file is the test of success.
 ECO = $(WORK)/results/asap7/cluster/eco
 # Setup repair in the ECO stage keeps this margin (ps): the nets that it makes have no parasitics
-# until they are routed (EST-0027).
+# until they are routed (EST-0027). Hold and the electrical limits are repaired to what the
+# routed database must hold (+5 ps at FF, 5% under each limit); the flow's own margins (15 ps,
+# 10%) are for the estimates before routing.
 ECO_SETUP_MARGIN ?= 25
+ECO_HOLD_MARGIN ?= 5
+ECO_ELECTRICAL_MARGIN ?= 5
 
 $(RESULTS)/6_final.odb:
 	$(ORFS) finish
@@ -52,11 +56,12 @@ eco: $(RESULTS)/6_final.odb
 	mkdir -p $(ECO) $(WORK)/reports/asap7/cluster/eco $(WORK)/logs/asap7/cluster/eco
 	ECO_SDC=constraints/cluster/flow.sdc ECO_RESULTS=$(ECO) \
 	  ECO_HOLD_CELLS="*/HB*_ASAP7_75t_*" ECO_HOLD_AT_LOAD_UM=30 \
-	  ECO_POST_TCL=scripts/hold_delay_cells.tcl ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R \
+	  ECO_POST_TCL=scripts/hold_delay_cells.tcl ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R ECO_HOLD_TARGET=$(ECO_HOLD_MARGIN) \
 	  ECO_DRC_REPORT=$(WORK)/reports/asap7/cluster/base/5_route_drc.rpt \
 	  ECO_REPORTS=$(WORK)/reports/asap7/cluster/eco \
 	  $(ORFS) run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco \
-	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  SLEW_MARGIN=$(ECO_ELECTRICAL_MARGIN) CAP_MARGIN=$(ECO_ELECTRICAL_MARGIN)
 	test -f $(ECO)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -116,14 +116,17 @@ place-timing:
 	  grep -A3 "^mode" $(WORK)/place_timing_$$mode.log; \
 	done
 
-# placed cluster for the documents
-# cells by unit, from the placed database or another (IMAGE_STAGE=6_final)
-IMAGE_STAGE ?= 3_place
-image:
-	IMAGE_ODB=$(RESULTS)/$(IMAGE_STAGE).odb IMAGE_BOXES=$(WORK)/image_boxes.txt \
+# the cluster for the documents, cells by unit: the placed database, and the final one
+IMAGE_PLACED ?= $(RESULTS)/3_place.odb
+IMAGE_ROUTED ?= $(FINAL)/6_final.odb
+image: doc/images/cluster_placed.png doc/images/cluster_routed.png
+
+doc/images/cluster_placed.png: $(IMAGE_PLACED)
+doc/images/cluster_routed.png: $(IMAGE_ROUTED)
+doc/images/cluster_%.png: flow/cluster/image.tcl flow/cluster/image.py
+	IMAGE_ODB=$(filter %.odb,$^) IMAGE_BOXES=$(WORK)/image_boxes_$*.txt \
 	  openroad -no_splash -no_init -threads 1 -exit flow/cluster/image.tcl
-	IMAGE_BOXES=$(WORK)/image_boxes.txt IMAGE_PNG=doc/images/cluster_placed.png \
-	  $(PYTHON_EXE) flow/cluster/image.py
+	IMAGE_BOXES=$(WORK)/image_boxes_$*.txt IMAGE_PNG=$@ $(PYTHON_EXE) flow/cluster/image.py
 
 # one stage again, without its dependencies (do-floorplan, do-place and so on)
 do-%:

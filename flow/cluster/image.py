@@ -8,6 +8,7 @@ picture = os.environ["IMAGE_PNG"]
 colours = {
     "tile": 0xd8d8e8, "macro": 0x8080a0, "bank": 0x4e79a7, "sequencer": 0xf28e2b,
     "configuration": 0x59a14f, "mbist": 0xe15759, "test": 0xb07aa1, "other": 0x9c755f, "repeater": 0x000000,
+    "hold": 0x76b7b2, "clock": 0xedc948,
     "die": 0x000000,
 }
 

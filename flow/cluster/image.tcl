@@ -17,6 +17,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match TAPCELL* $master] || [regexp {^(FILLER|DECAP)} $master]} continue
   switch -regexp -- $name {
+    {^(clk_spine|clk_band|clkbuf|clkload|delaybuf)} { set kind clock }
+    {(^|/)hold\d+$} { set kind hold }
     {(place|wire|rebuffer|split|load_slew|input|output|clone)\d+$} { set kind repeater }
     {^g_tile} { set kind tile }
     {u_sram/u_macro$} { set kind macro }

@@ -16,12 +16,22 @@ include mk/signoff.mk
 include mk/handoff.mk
 include mk/cells.mk
 
-.PHONY: test model-test vectors bench mutants flow-ci early check-floorplan \
-        clean
+.PHONY: test ci-tile ci-cluster model-test vectors bench bench-tile bench-cluster mutants \
+        flow-ci early early-tile early-cluster check-floorplan clean
 
 # continuous integration: model, benches, coverage and mutants at both levels, the tile
-# through global placement with its floorplan check, early sign-off of both
-test: model-test bench flow-ci check-floorplan early
+# through global placement with its floorplan check, early sign-off of both. The three
+# branches run side by side on pinned threads (3 + 3 for the benches, 4 for the tile flow, 1
+# for the cluster's synthesis), each sign-off run in a folder of its own.
+test:
+	$(MAKE) --no-print-directory -j 4 -O model-test bench-tile bench-cluster ci-tile ci-cluster
+
+ci-tile:
+	$(MAKE) --no-print-directory flow-ci NUM_CORES=4
+	$(MAKE) --no-print-directory check-floorplan early-tile
+
+ci-cluster:
+	$(MAKE) --no-print-directory early-cluster
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -29,9 +39,13 @@ model-test:
 vectors:
 	$(PYTHON) model/gen_vectors.py
 
-bench:
-	signoff run signoff/tile.toml -j 4 --only lock,design,bench,coverage,mutants
-	signoff run signoff/cluster.toml -j 4 --only lock,design,bench,coverage,mutants
+bench: bench-tile bench-cluster
+
+bench-tile:
+	signoff run signoff/tile.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/tile-bench
+
+bench-cluster:
+	signoff run signoff/cluster.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/cluster-bench
 
 # tile through global placement; the flow stops on an unconstrained endpoint,
 # an unmatched constraint, an illegal macro or an unconnected supply
@@ -42,10 +56,14 @@ check-floorplan:
 	TILE_ODB=$$($(TILE) -s placed-db) TILE_CONFIG=flow/tile/config.mk \
 	  openroad -no_splash -no_init -threads 1 -exit scripts/check_floorplan.tcl
 
-early:
-	signoff run signoff/tile.toml -j 4 --early $$($(TILE) -s placed-db)
+early: early-tile early-cluster
+
+early-tile:
+	signoff run signoff/tile.toml -j 2 --early $$($(TILE) -s placed-db) --out build/signoff/tile-early
+
+early-cluster:
 	$(CLUSTER) synth
-	signoff run signoff/cluster.toml -j 4 --early $$($(CLUSTER) -s synth-netlist)
+	signoff run signoff/cluster.toml -j 2 --early $$($(CLUSTER) -s synth-netlist) --out build/signoff/cluster-early
 
 # tile stages: make tile-synth, tile-floorplan, tile-place, tile-cts, ...
 tile-%:

@@ -261,7 +261,11 @@ its status is kept in the README's results table and in the pending lists.
        every wire. Sign-off's port skew then passes at every corner
        (``cluster-signoff-5``). The own check, which bounds the spread
        between the earliest and the latest port register by the same
-       62.5 ps, still fails at 63.8 ps (SS) to 68.2 ps (FF).
+       62.5 ps, still fails at 63.8 ps (SS) to 68.2 ps (FF). The clock ECO
+       stages are retired: the distribution is now drawn from the floorplan
+       ahead of the builder (rows C1 to C12, ``cluster-clock-1``), and on the
+       closure run's tree the port registers spread 39.7 ps at SS before
+       routing.
      - runs ``cluster-route-6``, ``cluster-route-7``, ``cluster-route-8``;
        sign-off ``clocks`` (``cluster-signoff-3``, ``cluster-signoff-4``,
        ``cluster-signoff-5``); own ``check-clocks``
@@ -285,7 +289,8 @@ its status is kept in the README's results table and in the pending lists.
        because a new cell stood beside one of its pins, and the new wire
        (48.3 to 60.5 fF) clocked tile 4 29 ps later at FF. The ECO stage now
        keeps the wires of a neighbour's clock net that spans over 50 um, and
-       that net's slow edge at the tiles' pins is row P8.
+       that net's slow edge at the tiles' pins is row P8. With the spine (row
+       C1) every tile pin gets a sharp edge, and the uncertainty is 20 ps.
      - own ``check-flat-timing``; sign-off ``slack``; run ``cluster-route-7``
    * - P8
      - Each tile's clock pin stands on its west edge. The tree drove the pins
@@ -305,7 +310,9 @@ its status is kept in the README's results table and in the pending lists.
        assumption holds. The buffer's delay (up to 76 ps at SS behind the
        slow edge) moves the tiles' clock as the views see it; the stage's
        repairs read it from the routed net's reduced model carried over to
-       the buffer (set_pi_model, set_elmore), and repair what it moves.
+       the buffer (set_pi_model, set_elmore), and repair what it moves. That
+       stage is retired: the spine puts a BUFx8 beside every tile pin by
+       design (18.6 ps at SS on the placement's estimate).
      - run ``cluster-route-7``; own ``check-flat-timing``; sign-off ``slack``
    * - P9
      - Each ECO stage's hold repair puts delay cells (HB4xp67, 0.67 of a unit
@@ -321,7 +328,10 @@ its status is kept in the README's results table and in the pending lists.
        the weak drivers of the routed nets over the limit: 16 pins at SS
        fell to 4. The fifth stage gives the last drivers, which have no
        larger size (an OA211x2 and a delay cell), their SLVT twins, and
-       sign-off's electrical check passes (``cluster-signoff-5``).
+       sign-off's electrical check passes (``cluster-signoff-5``). The flow
+       now moves hold cells beside their loads after each hold repair
+       (``scripts/hold_at_load.tcl``), and design repair keeps 10% margins;
+       the named SLVT swaps are retired.
      - runs ``cluster-route-7``, ``cluster-route-8``; sign-off
        ``electrical``
    * - C1

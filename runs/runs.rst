@@ -333,3 +333,39 @@ the run did not reach the stage that gives the figure.
      - -
      - -
      - -
+   * - ``correlation-1``
+     - both levels
+     - cells by class after synthesis; flat timing against sign-off; the tile's flop-to-flop setup
+     - tile flop to flop +96.3 (func, SS)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``cluster-clock-1``
+     - cluster, placement of ``cluster-route-5``
+     - clock distribution from the floorplan at the tree stage alone (spine, band taps, balance)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``tile-route-3``
+     - tile, RTL at freeze
+     - GDS and views, ECO stage with nothing to change; detailed route 60 min
+     - +27.3
+     - 0
+     - +9.0
+     - 0
+     - 0 after detailed route
+     - 4,104.0
+   * - ``tile-signoff-7``
+     - tile
+     - sign-off of the ``tile-route-3`` database (SIGNOFF PASS)
+     - 0.0 (latch borrowing); flop to flop +87.7 (func, SS)
+     - 0
+     - +8.8 (FF)
+     - -
+     - 0 (DRC and LVS pass)
+     - 4,078.3

@@ -14,15 +14,15 @@ cluster,synth_cells,24985
 cluster,timed_endpoints,55090
 cluster,wire_length_um,538037
 tile,bench_tile_latency_cycles,15
-tile,cell_area_um2,4002.88
+tile,cell_area_um2,4078.27
 tile,core_area_um2,6429.88
 tile,die_area_um2,6785.87
 tile,excepted_endpoints,0
 tile,exceptions,5
-tile,hold_slack_ns,0.005691
+tile,hold_slack_ns,0.008758
 tile,period_ns,1.25
-tile,power_mw,9.78714
+tile,power_mw,9.78746
 tile,setup_slack_ns,0
 tile,synth_cells,26146
 tile,timed_endpoints,33260
-tile,wire_length_um,116015
+tile,wire_length_um,115089

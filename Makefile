@@ -4,8 +4,10 @@ export PDK_ROOT ?= /opt/pdk
 export TMPDIR ?= /tmp
 
 PYTHON ?= python3
-TILE = $(MAKE) --no-print-directory -f flow/tile/Makefile
-CLUSTER = $(MAKE) --no-print-directory -f flow/cluster/Makefile
+# The flow's makefiles run their steps one at a time: a parent's -j must not reach them.
+TILE = $(MAKE) --no-print-directory -j1 -f flow/tile/Makefile
+CLUSTER = $(MAKE) --no-print-directory -j1 -f flow/cluster/Makefile
+SUBMAKE = $(MAKE) --no-print-directory -j1
 
 .DEFAULT_GOAL := test
 include mk/checks.mk
@@ -27,11 +29,11 @@ test:
 	$(MAKE) --no-print-directory -j 4 -O model-test bench-tile bench-cluster ci-tile ci-cluster
 
 ci-tile:
-	$(MAKE) --no-print-directory flow-ci NUM_CORES=4
-	$(MAKE) --no-print-directory check-floorplan early-tile
+	$(SUBMAKE) flow-ci NUM_CORES=4
+	$(SUBMAKE) check-floorplan early-tile
 
 ci-cluster:
-	$(MAKE) --no-print-directory early-cluster
+	$(SUBMAKE) early-cluster
 
 model-test:
 	$(PYTHON) -m pytest -q model

@@ -57,9 +57,9 @@ signoff-cluster-run:
 signoff-checks:
 	$(call step,tile-floorplan,TILE_ODB=$(TILE_FINAL)/6_final.odb TILE_CONFIG=flow/tile/config.mk \
 	  openroad -no_splash -no_init -threads 1 -exit scripts/check_floorplan.tcl)
-	$(call step,cluster-floorplan,$(MAKE) --no-print-directory check-cluster-floorplan \
+	$(call step,cluster-floorplan,$(SUBMAKE) check-cluster-floorplan \
 	  CLUSTER_CHECK_ODB=$(CLUSTER_FINAL)/6_final.odb CLUSTER_CHECK_TILE_ODB=$(TILE_FINAL)/6_final.odb)
-	$(call step,scan-chain-definition,$(MAKE) --no-print-directory scan-chain-def \
+	$(call step,scan-chain-definition,$(SUBMAKE) scan-chain-def \
 	  CLUSTER_CHECK_ODB=$(CLUSTER_FINAL)/6_final.odb SCAN_CHAIN_DEF=$(SIGNOFF_STATUS)/scan_chains.rst \
 	  && diff -q $(SIGNOFF_STATUS)/scan_chains.rst doc/scan_chains.rst)
 	$(call step,tile-slvt,TILE_ODB=$(TILE_FINAL)/6_final.odb \
@@ -68,25 +68,25 @@ signoff-checks:
 	  openroad -no_splash -no_init -threads 1 -exit scripts/check_slvt.tcl)
 	$(call step,tile-port-clocks,$(TILE) check-clocks)
 	$(call step,cluster-port-clocks,$(CLUSTER) check-clocks)
-	$(call step,tile-scan-shift,$(MAKE) --no-print-directory check-scan SCAN_LEVEL=tile \
+	$(call step,tile-scan-shift,$(SUBMAKE) check-scan SCAN_LEVEL=tile \
 	  SCAN_ODB=$(TILE_FINAL)/6_final.odb SCAN_CHAINS=build/tile/results/asap7/tile/base/scan_chains.txt)
-	$(call step,cluster-scan-shift,$(MAKE) --no-print-directory check-scan SCAN_LEVEL=cluster \
+	$(call step,cluster-scan-shift,$(SUBMAKE) check-scan SCAN_LEVEL=cluster \
 	  SCAN_ODB=$(CLUSTER_FINAL)/6_final.odb SCAN_TILE_ODB=$(TILE_FINAL)/6_final.odb \
 	  SCAN_CHAINS=build/cluster/results/asap7/cluster/base/scan_chains.txt)
 	$(call step,tile-reset-4state,scripts/sim_reset_4state.sh tile netlist $(TILE_FINAL)/6_final.v)
 	$(call step,cluster-reset-4state,scripts/sim_reset_4state.sh cluster netlist \
 	  $(CLUSTER_FINAL)/6_final.v $(TILE_FINAL)/6_final.v)
-	$(call step,bist-netlist,$(MAKE) --no-print-directory check-bist)
-	$(call step,tile-cells,$(MAKE) --no-print-directory report-cells-tile)
-	$(call step,cluster-cells,$(MAKE) --no-print-directory report-cells-cluster)
+	$(call step,bist-netlist,$(SUBMAKE) check-bist)
+	$(call step,tile-cells,$(SUBMAKE) report-cells-tile)
+	$(call step,cluster-cells,$(SUBMAKE) report-cells-cluster)
 
 # checks that read sign-off's outputs, and the hand-off views
 signoff-after:
-	$(call step,flat-timing,$(MAKE) --no-print-directory check-flat-timing)
+	$(call step,flat-timing,$(SUBMAKE) check-flat-timing)
 	$(call step,ir-margin,$(PYTHON) scripts/check_ir_margin.py)
-	$(call step,tile-reg2reg,$(MAKE) --no-print-directory report-reg2reg-tile)
-	$(call step,bad-inputs,$(MAKE) --no-print-directory test-own-checks)
-	$(call step,handoff,$(MAKE) --no-print-directory handoff)
+	$(call step,tile-reg2reg,$(SUBMAKE) report-reg2reg-tile)
+	$(call step,bad-inputs,$(SUBMAKE) test-own-checks)
+	$(call step,handoff,$(SUBMAKE) handoff)
 
 signoff-summary:
 	@status=0; for rc in $(SIGNOFF_STATUS)/*.rc; do \

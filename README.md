@@ -107,7 +107,7 @@ seen to fail on (`make test-own-checks`):
 | check | script or target | last result |
 | --- | --- | --- |
 | tile floorplan, utilization and scan rules | `scripts/check_floorplan.tcl` | pass on the tile's ECO database of `tile-signoff-6` |
-| cluster floorplan, bands, halo registers (R9), ports, chains and lengths | `make check-cluster-floorplan` | pass on the cluster's eco5 database of `cluster-route-8` |
+| cluster floorplan, bands (every logic cell in a band), halo registers (R9), ports, chains and lengths | `make check-cluster-floorplan` | pass on the global route of `cluster-route-9` (22,556 logic cells, all in the bands) |
 | scan chain definition for hand-off | `make scan-chain-def` (`doc/scan_chains.rst`) | written from the cluster's eco5 database, unchanged |
 | scan shift through every chain | `make check-scan` | pass on the tile's and the cluster's final netlists (the cluster's test-mode synchronizer held on, as in sign-off's shift mode; without it 12 of 12 chains stop at the first tile) |
 | four-state reset simulation (Icarus) | `make check-reset`, `scripts/sim_reset_4state.sh` | pass on both final netlists (19 and 31 control outputs) |
@@ -116,6 +116,9 @@ seen to fail on (`make test-own-checks`):
 | SLVT share at each level | `scripts/check_slvt.tcl` | tile 26.8%, cluster 16.0% |
 | clock insertion and skew at the port registers | `check-clocks` of each level's flow | tile pass at every corner and mode; cluster FAIL at every corner and mode (spread 63.8 ps at the slow corner, 65.0 ps at the typical, 68.2 ps at the fast one, against 62.5 ps; 97.2 ps on eco3), a listed miss |
 | static drop at 1.25 times the sweep power (R7) | `scripts/check_ir_margin.py` | 1.25 x (0.095% + 0.793%) = 1.110%, pass |
+| cells added after synthesis, by class | `make report-cells-tile`, `report-cells-cluster` (`scripts/cell_classes.tcl`) | tile 26,146 synthesized to 27,035; cluster 25,009 to 31,215 (`correlation-1`, earlier databases) |
+| tile flop-to-flop setup beside the latches' borrowing | `make report-reg2reg-tile` | +87.7 ps at SS in func (`tile-signoff-7`) |
+| hand-off views read back by their tools, manifest | `make handoff` | pass on the databases of `tile-signoff-6` and `cluster-signoff-5` |
 
 The results are from the tile's ECO database of `tile-signoff-6`
 (`own-checks-4`) and the cluster's eco5 database of `cluster-route-8`
@@ -133,14 +136,18 @@ clock-pin slew against its own bar.
 ```
 make test            # what CI runs: model tests, benches, coverage and mutants, tile to global placement, checks
 make tile-views      # the tile to GDS, its ECO stage and its views under build/tile
-make cluster-views   # the cluster to GDS with the tile's views, its ECO stages (eco-clock, eco, eco2 to eco5), views
-make signoff         # both levels from a clean checkout, the signoff command at each, every own check
+make cluster-views   # the cluster to GDS with the tile's views, its ECO stage and its views
+make signoff         # both levels from a clean checkout, the signoff command at each, every own check, hand-off
+make release         # make signoff with the signoff command's release bars
+make handoff         # the hand-off views of both levels under build/handoff, each read back by its tool
 ```
 
-`make signoff` keeps each step's log and exit code in `build/signoff-status`
-and fails at the end if any step failed. It takes several hours, and it has
-not yet been run end to end from a clean checkout: each level's stages, its
-sign-off and the own checks have been run one by one on the databases that
-the records name (the cluster's six ECO stages up to eco5 take about 9 h, most of it in detailed
-routing at 8 to 10 threads). `build/` may be a link to a cache folder; every
-result is rebuilt from committed files.
+`make signoff` runs independent steps side by side on pinned threads: the
+tile's flow beside the cluster's synthesis, the tile's sign-off beside the
+cluster's flow, and the own checks that need no sign-off output beside the
+cluster's sign-off. It keeps each step's log, exit code and time in
+`build/signoff-status`, prints the wall time, and fails at the end if any
+step failed. It has not yet been run end to end from a clean checkout; the
+records `tile-route-3` and `cluster-route-9` give each stage's time. `build/`
+may be a link to a cache folder; every result is rebuilt from committed
+files.

@@ -369,3 +369,12 @@ the run did not reach the stage that gives the figure.
      - -
      - 0 (DRC and LVS pass)
      - 4,078.3
+   * - ``own-checks-7``
+     - tile
+     - own checks on the ``tile-route-3`` database
+     - flop to flop +87.7 (func, SS)
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -46,28 +46,28 @@ report, a review finding or a failing test.
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | sustained updates per cycle | at least 6.0 | 6.15 | signoff `bench`, cluster run `workload` |
-| tile latency, input to output register | at most 16 cycles | 15 | signoff `bench`, `tile-signoff-6` |
+| tile latency, input to output register | at most 16 cycles | 15 | signoff `bench`, `tile-signoff-7` |
 | bank loop, read address to macro write | at most 26 cycles | 22 (asserted in `katla_bank`) | signoff `bench`, cluster bench |
-| tile cells | planned 26,000, ceiling 52,000 | 26,146 synthesized, 27,043 placed with taps and buffers | `tile-signoff-6` |
+| tile cells | planned 26,000, ceiling 52,000 | 26,146 synthesized, 28,101 placed with taps and buffers | `tile-signoff-7` |
 | top cells | planned 18,000, ceiling 36,000 | 25,009 synthesized (24,985 in sign-off's count), 31,215 after the ECO stages | `cluster-route-5`, `own-checks-6` |
-| tile utilization | 60% | 62.7% routed | `tile-signoff-6` |
+| tile utilization | 60% | 63.8% routed | `tile-signoff-7` |
 | tile outline | 1.4 wide for 1 tall | core 94.88 by 67.77 um (1.400), held since `tile-route-2` | own floorplan check |
 | cluster outline | two rows of four, channels at most 12 um | 448.0 by 243.6 um, widest channel 12.000 um | own cluster floorplan check |
-| tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode, hold +5.7 ps | `tile-signoff-6` |
+| tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode (0.0 ps is a lockup latch borrowing; flop to flop +87.7 ps at SS in func), hold +8.8 ps at FF | `tile-signoff-7` |
 | cluster sign-off slack, four modes | 0 | setup +33.5 ps at SS (func and capture), +35.1 ps (bist), +1,126.2 ps (shift); hold +8.6 ps (FF) | `cluster-signoff-5` |
 | cluster clocks | sign-off's bars | port skew 44.2 ps at SS, 46.4 ps at TT, 49.7 ps at FF against 62.5 ps; clock-pin slew 52.5 ps at TT against 60 ps; tile clock pins 21 to 34 ps at SS after their buffers (130 to 428 ps before) | `cluster-signoff-5`, `cluster-route-7` |
-| routing | no overflow, clean | tile 0 markers; cluster 0 overflow, 0 markers after 7 rounds, 0 after each ECO stage | `tile-signoff-6`, `cluster-route-6`, `cluster-route-7`, `cluster-route-8` |
-| DRC and LVS | clean | tile pass; cluster LVS pass, DRC pass on 225 of the die's 1,125 windows | `tile-signoff-6`, `cluster-signoff-5` |
-| tile clock | slew within sign-off's bar | skew 34.8 ps, port skew 21.0 ps, clock-pin slew 18.6 ps | `tile-signoff-6` |
-| tile port registers (own check) | spread at most 62.5 ps | pass at every corner and mode (31.3 ps at the slow corner) | `tile-signoff-6` (own checks) |
+| routing | no overflow, clean | tile 0 markers after 5 rounds (60 min); cluster 0 overflow, 0 markers after 7 rounds, 0 after each ECO stage | `tile-route-3`, `cluster-route-6`, `cluster-route-7`, `cluster-route-8` |
+| DRC and LVS | clean | tile pass; cluster LVS pass, DRC pass on 225 of the die's 1,125 windows | `tile-signoff-7`, `cluster-signoff-5` |
+| tile clock | slew within sign-off's bar | skew 38.9 ps, port skew 22.8 ps, clock-pin slew 18.9 ps | `tile-signoff-7` |
+| tile port registers (own check) | spread at most 62.5 ps | pass at every corner and mode (21.0 ps at the slow corner) | `own-checks-7` |
 | SLVT share | at most 35% of cells | tile 26.8%, cluster 16.0% (final databases) | own checks (`own-checks-4`, `own-checks-6`) |
 | scan chains | 12, lengths within 2% | tile 385 to 386 flops; cluster 3,476 to 3,486 (0.29%), eco5 database | own checks (`own-checks-4`, `own-checks-6`) |
 | scan shift simulation | every chain | pass on the tile's and the cluster's final netlists, the cluster with its test-mode synchronizer held on | own checks (`own-checks-4`, `own-checks-6`) |
 | memory BIST simulation | clean and faulty, every macro | pass on the cluster's eco5 netlist (R3, R4) | own checks (`own-checks-6`) |
 | four-state reset simulation | no control output unknown | tile pass (19 outputs); cluster pass (31 outputs, eco5 netlist) | own checks (`own-checks-4`, `own-checks-6`) |
-| power at the sweep | - | tile 9.79 mW, cluster 190.9 mW (the eight tiles at 9.787 mW each and the macros' estimate in it; one run of `cluster-signoff-3` read 112.4 mW, which is its database's 190.7 mW without the tiles' 78.3 mW) | `tile-signoff-6`, `cluster-signoff-5` |
-| static IR drop | tile 0.3%, cluster 2.1% | tile 0.095%, cluster 0.793% | `tile-signoff-6`, `cluster-signoff-5` |
-| IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.095% + 0.793%) = 1.110%, pass | own checks (`own-checks-6`) |
+| power at the sweep | - | tile 9.79 mW (`tile-signoff-7`), cluster 190.9 mW (the eight tiles at 9.787 mW each and the macros' estimate in it; one run of `cluster-signoff-3` read 112.4 mW, which is its database's 190.7 mW without the tiles' 78.3 mW) | `tile-signoff-6`, `cluster-signoff-5` |
+| static IR drop | tile 0.3%, cluster 2.1% | tile 0.172% (0.095% before the M5 straps were halved), cluster 0.793% | `tile-signoff-7`, `cluster-signoff-5` |
+| IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.172% + 0.793%) = 1.206%, pass (the tile of `tile-signoff-7` with the cluster of `cluster-signoff-5`) | own checks (`own-checks-7`) |
 | flat timing across the hierarchy (own check) | 0 | PASS in every mode at both corners: setup +14.6 ps (func, SS), hold +2.8 ps (FF), +12.5 ps (SS); chain hops (R8) met in shift; capture-mode hops set false after their trace | own checks (`own-checks-6`) |
 | mutants caught | 26 of 30, 14 of 20 | tile 29 and 20, cluster 28 and 19 | signoff `mutants` (doc/verification.rst) |
 | coverage, lines and branches | 90% | tile 100% and 99.1%, cluster 99.8% (890 of 892) and 98.4% | signoff `coverage` |
@@ -106,7 +106,7 @@ seen to fail on (`make test-own-checks`):
 
 | check | script or target | last result |
 | --- | --- | --- |
-| tile floorplan, utilization and scan rules | `scripts/check_floorplan.tcl` | pass on the tile's ECO database of `tile-signoff-6` |
+| tile floorplan, utilization and scan rules | `scripts/check_floorplan.tcl` | pass on the final database of `tile-route-3` (63.8%, aspect 1.400) |
 | cluster floorplan, bands (every logic cell in a band), halo registers (R9), ports, chains and lengths | `make check-cluster-floorplan` | pass on the global route of `cluster-route-9` (22,556 logic cells, all in the bands) |
 | scan chain definition for hand-off | `make scan-chain-def` (`doc/scan_chains.rst`) | written from the cluster's eco5 database, unchanged |
 | scan shift through every chain | `make check-scan` | pass on the tile's and the cluster's final netlists (the cluster's test-mode synchronizer held on, as in sign-off's shift mode; without it 12 of 12 chains stop at the first tile) |

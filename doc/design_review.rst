@@ -362,8 +362,9 @@ its status is kept in the README's results table and in the pending lists.
        spine is mostly wire and the bands mostly cells, whose delays move
        differently from SS to FF, and routing adds detours.
      - high
-     - The spine's and the bands' long nets take double width and spacing
-       on M4 to M7. The balance is reported at SS and FF after the tree, and
+     - The spine's and the bands' long nets take double spacing on M4 to M7
+       (a double width, tried in ``cluster-route-9``, breaks the kit's width
+       tables). The balance is reported at SS and FF after the tree, and
        sign-off's port skew and the own port-register spread judge it at SS,
        TT and FF on extracted wires. The spine's cells are not held
        dont_touch: no repair edits a clock net.
@@ -416,7 +417,7 @@ its status is kept in the README's results table and in the pending lists.
      - Slew was read only at the tiles' pins. Buffer inputs at the far end of
        the 109 to 118 um segments read 74 to 86 ps at SS on the estimate.
      - medium
-     - Double-width rule on those nets (C3). Sign-off reads every register
+     - Double spacing on those nets (C3). Sign-off reads every register
        and macro clock pin at TT against 60 ps, and every pin against the
        Liberty limits at SS and FF.
      - sign-off ``clocks`` and ``electrical`` (closure run)
@@ -424,7 +425,7 @@ its status is kept in the README's results table and in the pending lists.
      - The spine's layer, width and shielding are not given, and its long
        wires run beside other clock and data nets.
      - medium
-     - Double width and spacing on M4 to M7. No shielding command exists in
+     - Double spacing on M4 to M7. No shielding command exists in
        the flow, the kit's LEF gives no current limit, and coupling is not
        analysed by the timer; this stays listed.
      - not covered

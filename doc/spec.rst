@@ -506,8 +506,8 @@ or a band, never over a tile or a macro.
 * Threshold voltage. The spine, the taps and the builder's buffers are LVT,
   as the tiles' own trees are, so that both sides of the balance move alike
   from corner to corner.
-* Wires. The spine's and the bands' long nets take double width and spacing
-  on M4 to M7.
+* Wires. The spine's and the bands' long nets take double spacing on M4 to
+  M7, at the layers' minimum width, which the kit's width tables require.
 * Balance. After the builder, at the slow corner, the tiles' port registers
   are taken at the mean pin arrival plus the tiles' own insertion to their
   port registers, which the tile flow writes beside its views. Every tap, and

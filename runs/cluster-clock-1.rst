@@ -31,9 +31,10 @@ read within 0.5 ps of each other, with a sharp edge::
 In ``cluster-route-8`` the same pins were reached over up to 340 um of wire
 from the builder's macro tree, two of them behind ECO buffers. The spine's
 segments of 109 to 118 um read 75 to 86 ps of slew at the far buffer on the
-placement's estimate (M5's resistance), so the spine's and the bands' long
-nets take a rule of double width and spacing on M4 to M7; the estimate does
-not read that rule, and its effect is judged on the routed database.
+placement's estimate (M5's resistance). The spine's and the bands' long
+nets take a rule of double spacing on M4 to M7; a double width, tried first,
+breaks the kit's width tables (``cluster-route-9``). The estimate reads no
+rule, and the slew is judged on the routed database.
 
 Band trees
 ----------

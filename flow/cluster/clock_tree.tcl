@@ -117,10 +117,10 @@ foreach side {south north} {
   }
 }
 
-# The spine's and the bands' long wires take double width and spacing on M4 to M7: at the
-# default width the 109 um arms of the H reached their buffers with 83 ps of slew at SS on the
-# placement's estimate, against the 60 ps that the tree is built for.
-create_ndr -name clk_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# The spine's and the bands' long wires take double spacing on M4 to M7. Their width stays:
+# the kit's width tables allow 24 nm or 120 nm on M4 and M5 (32 nm or 160 nm on M6 and M7), and
+# the double width of cluster-route-9 left 188 RECTONLY markers after the route's second round.
+create_ndr -name clk_trunk -spacing {M4:M7 *2}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[regexp {^clk_(spine|band)} $name] && ![string match clk_spine_tile_* $name]} {

@@ -378,3 +378,12 @@ the run did not reach the stage that gives the figure.
      - -
      - -
      - -
+   * - ``cluster-route-9``
+     - cluster, RTL at freeze
+     - clock distribution from the floorplan, band snap, repair in the flow; detailed route not finished (rounds 0 to 3)
+     - -48.6 (global route, after repair)
+     - -107.2
+     - -5.6 (global route)
+     - 0
+     - 157 after round 3 (117 RECTONLY from the spine's width rule)
+     - -

@@ -12,24 +12,31 @@ TAP. The chip carries 48 copies of the cluster.
 
 ![routed tile](doc/images/tile_routed.png)
 
-The routed tile (run `tile-signoff-3`, before its ECO stage, window depth 8), with cells coloured by
-unit: the four elements in the middle and east, the halo units in the west
-third. The placed cluster, with tiles and macros as boxes and the top's cells coloured by unit, is in `doc/images/cluster_placed.png` (the final eco5 database of run `cluster-route-8`, fill left out).
+The routed tile of run `tile-route-3` (its final database), with cells
+coloured by unit: the four elements in the middle and east, the halo units in
+the west third. The cluster of run `cluster-route-9` after global routing,
+with tiles and macros as boxes and the top's cells coloured by unit, clock
+and hold cells in their own colours, is in `doc/images/cluster_placed.png`;
+its routed picture waits for that run's final database.
 
-**Status: both levels are signed off.** The tile passes sign-off in every
-mode (`tile-signoff-6`, SIGNOFF PASS, 27 checks). The cluster's final
-database is the fifth ECO stage on the routed cluster (`eco5`, run
-`cluster-route-8`), and its sign-off (`cluster-signoff-5`) is SIGNOFF PASS, 29 checks.
-The two checks that stayed open through the earlier stages now pass: the
-port skew at SS (66.2 ps against 62.5 ps on eco3) fell once the clock
-buffers below the branch to the configuration unit's corner took their SLVT
-twins, on the same footprints and wires, and the last pins over the slew
-limit behind drivers with no larger size took the same step. The own flat
-timing across both netlists passes in every mode at both corners
-(`own-checks-6`). One own check still fails: the spread between the
-earliest and the latest port register of the cluster, which the project
-bounds by the same 62.5 ps, is 63.8 ps at SS and 68.2 ps at FF.
-`make signoff` has not been run end to end from a clean checkout (see Use).
+**Status.** The flow was reworked after commit `3f4630c` to close at the
+cause. The tile rebuilt with it is signed off: `tile-signoff-7`, SIGNOFF
+PASS, 27 checks, hold +8.8 ps at FF without a later stage. The cluster's clock
+distribution is now drawn from the floorplan (a spine to a driver beside each
+tile's clock pin and eight band taps balanced to the tiles, see the
+specification's clocking section), its logic stays in the bands, hold is
+repaired in the flow, and the five clock and timing ECO stages are retired for
+one query-driven stage. On that flow's clock tree the top's port registers
+spread 39.7 ps at SS and 23.5 ps at FF before routing, against 62.5 ps
+(63.8 ps and 68.2 ps on the earlier eco5 database). The cluster built by the
+current scripts (`cluster-route-9`) is not signed off: its detailed route had
+not finished, and its spine's width rule leaves markers that a rerun with the
+corrected rule removes. The last signed-off cluster (`cluster-signoff-5`,
+SIGNOFF PASS) is the eco5 database of the retired ECO stages at commit
+`3f4630c`, with the tile of `tile-signoff-6`; the current tile's halo pins on
+M5 moved with its new straps, so that pair does not stand for the current
+scripts. `make signoff` has not been run end to end from a clean checkout
+(see Use). The signoff pending list is empty.
 
 ## RTL freeze
 
@@ -51,6 +58,11 @@ report, a review finding or a failing test.
 | tile cells | planned 26,000, ceiling 52,000 | 26,146 synthesized, 28,101 placed with taps and buffers | `tile-signoff-7` |
 | top cells | planned 18,000, ceiling 36,000 | 25,009 synthesized (24,985 in sign-off's count), 31,215 after the ECO stages | `cluster-route-5`, `own-checks-6` |
 | tile utilization | 60% | 63.8% routed | `tile-signoff-7` |
+| outline (locked goals) | tile 6,700 to 6,850 um2, cluster at most 110,000 um2 | tile 6,785.9 um2, cluster 109,162.1 um2 | `tile-signoff-7`, `cluster-signoff-5` |
+| cluster port registers on the new clock tree (own measure, before routing) | spread at most 62.5 ps | 39.7 ps at SS, 23.5 ps at FF | `cluster-route-9` |
+| cluster hold cells | - | 2,511 after the tree and global route (3,491 over the retired stages) | `cluster-route-9`, `correlation-1` |
+| detailed route time | - | tile 60 min on 8 threads (156 before); cluster not shorter (48 min first round on 7 threads) | `tile-route-3`, `cluster-route-9` |
+| CI (`make test`) | 20 min aim | 16.8 min in a fresh clone with an empty HOME | dry run of `.ci/run` |
 | tile outline | 1.4 wide for 1 tall | core 94.88 by 67.77 um (1.400), held since `tile-route-2` | own floorplan check |
 | cluster outline | two rows of four, channels at most 12 um | 448.0 by 243.6 um, widest channel 12.000 um | own cluster floorplan check |
 | tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode (0.0 ps is a lockup latch borrowing; flop to flop +87.7 ps at SS in func), hold +8.8 ps at FF | `tile-signoff-7` |

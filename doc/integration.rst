@@ -11,6 +11,14 @@ fifth ECO stage, eco5 (built in ``cluster-route-8``, signed off in
 Katla cluster interface document, and the schedule behind them in the Katla
 stencil cluster specification.
 
+The current flow builds the cluster's clock differently (the specification,
+Clock distribution): a spine drives each tile's clock pin, and the top's
+registers hang on eight band taps balanced to the tiles. The outline, pins,
+power grid, resets, port budgets and test access below do not change with it.
+The clock figures and the hand-off files are those of the signed-off
+databases named above, until the current flow's cluster is signed off and
+``make handoff`` is run on it.
+
 Figures that involve the macros rest on the platform's ``fakeram_256x64``
 views, which have a typical corner only and no power model, and are marked
 *(estimate)*. Every timing figure of the cluster level is such a figure,

@@ -157,3 +157,35 @@ under the margin at FF, so a margin of about 9 ps would meet the routed
 +5 ps with the 6 ps that flat timing loses inside the tile no longer
 guaranteed; the 12 ps stands until flat timing on this tile has been read.
 The tile's sign-off on this database is in ``tile-signoff-7``.
+
+Cells after synthesis
+---------------------
+
+``make report-cells-tile`` on the final database, against the synthesized
+netlist (26,146 cells; 1,797 synthesized buffers and ties were removed)::
+
+  cell_classes katla_tile: 26146 synthesized, 28093 logic cells, 29882 physical only, 0 unclassified
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``tile-signoff-6`` (cells, um2)
+     - this run (cells, um2)
+   * - synthesized, unchanged or resized
+     - 19,724, 2,008.5
+     - 19,724, 2,008.5
+   * - scan insertion (SDFH swaps, lockup latches, scan_out cells)
+     - 4,674, 1,693.1
+     - 4,674, 1,693.1
+   * - clock tree
+     - 1,177, 183.4
+     - 1,167, 181.2
+   * - design and timing repair
+     - 797, 69.2
+     - 814, 70.2
+   * - hold repair
+     - 663, 48.3
+     - 1,714, 125.0
+
+Hold cells are the class that grew, by the 12 ps margin (above).

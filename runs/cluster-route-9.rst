@@ -63,8 +63,8 @@ buffers of 60 to 80 ps each. The route was started from there.
 Detailed route
 --------------
 
-The detailed route ran on 7 threads (the earlier route of ``cluster-route-5``
-on 14) and had not ended when this record was written:
+The first detailed route ran on 7 threads (the route of ``cluster-route-5``
+on 14):
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +104,10 @@ are the spine's and the bands', whose rule gave them double width, 48 nm,
 which the kit's width tables do not allow (24 nm or 120 nm on M4 and M5);
 which nets carry the markers was not read, since the route writes its report
 at its end. The rule is now double spacing at the minimum width
-(``clock_tree.tcl``). This run keeps the old rule, and its route is not
-expected to clear those markers.
+(``clock_tree.tcl``). The route was stopped in its fifth round (118
+markers) and started again from the same global route, with the 16 nets of
+the old rule moved to a rule of double spacing at the minimum width, on 14
+threads; that route had not finished when this record was written.
 
 Stage times
 -----------
@@ -132,7 +134,7 @@ Stage times
 What was not run
 ----------------
 
-The detailed route had not finished, so the fill, the final report, the ECO
+Neither detailed route finished, so the fill, the final report, the ECO
 stage, the views, the sign-off and the own checks of the cluster were not run
 on this flow's database. The tile's side (``tile-route-3``, ``tile-signoff-7``,
 ``own-checks-7``) is complete.

@@ -107,7 +107,18 @@ at its end. The rule is now double spacing at the minimum width
 (``clock_tree.tcl``). The route was stopped in its fifth round (118
 markers) and started again from the same global route, with the 16 nets of
 the old rule moved to a rule of double spacing at the minimum width, on 14
-threads; that route had not finished when this record was written.
+threads. Its first round took 27.6 minutes (5.1 h of CPU, beside a CI dry
+run for part of it) and left 11,051 markers, none of them RECTONLY::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    101      0    310      0     84      0     27      0
+  EOL                  0    350      0     67      0    104      0     13      0      8      0      1
+  Metal Spacing       54    169      0    443      0    205      0     66      0     25      0     14
+  Recheck              8   2303      0   1454      0    563      0    117      0     27      0      1
+  Short                0    600     14    199     11    191     38    290     11    185      4     25
+  eolKeepOut           0   2238      0    184      0    422      0    100      0     22      0      3
+
+That route had not finished when this record was written.
 
 Stage times
 -----------

@@ -60,6 +60,40 @@ hold endpoint at -0.6 ps in the repair's own last reading). The worst setup
 paths run from MBIST into bank 1's write data through chains of 150 um wire
 buffers of 60 to 80 ps each. The route was started from there.
 
+Cells after synthesis
+---------------------
+
+``make report-cells-cluster`` on the global route (before the detailed
+route and the ECO stage), against the eco5 database of ``cluster-route-8``
+(``correlation-1``)::
+
+  cell_classes katla_cluster: 25009 synthesized, 30546 logic cells, 12966 physical only, 0 unclassified
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - eco5 (cells, um2)
+     - this run, global route (cells, um2)
+   * - clock tree
+     - 1,347, 213.4
+     - 1,261, 194.5 (47 of the designed distribution)
+   * - design and timing repair
+     - 3,919, 401.0
+     - 4,316, 576.9 (968 long-wire buffers, 296.1 um2)
+   * - hold repair
+     - 3,491, 356.0
+     - 2,511, 251.2
+   * - logic cells
+     - 31,215, 4,385.0
+     - 30,546, 4,438.5
+
+Hold cells fell by 980 with the tiles' pin uncertainty at 20 ps and the sharp
+edge at their pins. Repair grew: the logic now kept in the bands drives the
+tiles' edge pins across the channels, and design repair puts a buffer on
+every wire over 150 um (968 of them, mostly BUFx12f and BUFx16f). Whether a
+longer limit would serve was not tried.
+
 Detailed route
 --------------
 

@@ -152,7 +152,9 @@ run for part of it) and left 11,051 markers, none of them RECTONLY::
   Short                0    600     14    199     11    191     38    290     11    185      4     25
   eolKeepOut           0   2238      0    184      0    422      0    100      0     22      0      3
 
-That route had not finished when this record was written.
+Its second round took 35.2 minutes and left 1,022 markers (1,273 in the
+first route's second round). That route had not finished when this record
+was written.
 
 Stage times
 -----------

@@ -10,8 +10,8 @@ SIGNOFF_STATUS = build/signoff-status
 TILE_FINAL = build/tile/results/asap7/tile/eco
 CLUSTER_FINAL = build/cluster/results/asap7/cluster/eco
 SIGNOFF_ARGS ?=
-TILE_FLOW_CORES ?= 10
-CLUSTER_FLOW_CORES ?= 10
+TILE_FLOW_CORES ?= 14
+CLUSTER_FLOW_CORES ?= 14
 
 # run one step, keep its log, exit code and time, show its last lines
 step = mkdir -p $(SIGNOFF_STATUS); start=$$(date +%s); \

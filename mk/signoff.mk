@@ -4,12 +4,14 @@
 # cluster's synthesis, the tile's sign-off beside the cluster's flow, and the own checks that
 # need no sign-off output beside the cluster's sign-off. Every step runs even when an earlier
 # one fails; its exit code, time and log go to $(SIGNOFF_STATUS), and the summary at the end
-# fails when any step did. `make release` is the same run with sign-off's release bars.
+# fails when any step did. `make signoff` writes each level's figures to runs/signoff.csv
+# (signoff --record), to be committed with the run's record. `make release` is the same run
+# with sign-off's release bars, which compares its figures with that file and may not record.
 
 SIGNOFF_STATUS = build/signoff-status
 TILE_FINAL = build/tile/results/asap7/tile/eco
 CLUSTER_FINAL = build/cluster/results/asap7/cluster/eco
-SIGNOFF_ARGS ?=
+SIGNOFF_ARGS ?= --record
 TILE_FLOW_CORES ?= 14
 CLUSTER_FLOW_CORES ?= 14
 

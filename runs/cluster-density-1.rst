@@ -1,0 +1,112 @@
+Cluster placement density, exploration
+======================================
+
+Question: the cluster's detailed route leaves about 11,000 markers after its
+first round, most of them on M2 in the bands (``cluster-route-9``). Are the
+bands full?
+
+Band occupancy
+--------------
+
+Read on the global route of ``cluster-route-9`` (its ``5_1_grt.odb``, one
+OpenROAD session, tiles, macros, taps, end caps and fill left out): 30,733
+cells of 4,446.7 um2 in all. The two bands hold about 30,000 um2 of rows
+beside their sixteen macros, so the top fills about 15% of them. In 10 by 10
+um bins the cells are far from even:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell area in the bin
+     - bins
+   * - 0 to 10%
+     - 274
+   * - 10 to 20%
+     - 34
+   * - 20 to 30%
+     - 21
+   * - 30 to 40%
+     - 18
+   * - 40 to 50%
+     - 16
+   * - 50 to 60%
+     - 22
+   * - 60 to 70%
+     - 4
+
+The densest bins (59 to 68%) lie in the south band between x = 150 and
+290 um, where the configuration unit and the sequencer meet the bank
+controllers. The placer packs to its target density of 55%
+(``PLACE_DENSITY``) in the parts of the bands where the logic is connected,
+and leaves the rest empty.
+
+Placement at 0.35
+-----------------
+
+The same floorplan (``2_floorplan.odb`` of ``cluster-route-9``, the same early
+tile views) was placed, clocked and globally routed by the committed scripts
+with ``PLACE_DENSITY=0.35`` on the command line, on one thread, beside the
+tile's detailed route of ``make-signoff-1``. Nothing else changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after global route and its repair
+     - ``cluster-route-9`` (0.55)
+     - this run (0.35)
+   * - global-route wire length
+     - 678,572 um
+     - 621,824 um
+   * - extra rounds to clear overflow
+     - 19
+     - 15
+   * - design repair on the global route
+     - 838 buffers in 359 nets, 711 s
+     - 364 buffers in 202 nets, 244 s
+   * - setup slack at SS, TNS
+     - -48.6 ps, -107.2 ps
+     - -2.0 ps, -2.0 ps
+   * - hold slack at FF
+     - -5.6 ps
+     - -20.8 ps (RSZ-0064 after the 30 rounds allowed)
+   * - pins over the slew limit
+     - 14 (up to 613.5 ps against 320)
+     - 1 (322.8 ps)
+   * - hold cells from the tree's repair
+     - 2,337
+     - 2,274
+
+Its detailed route was started on 10 threads, beside the cluster's flow and
+the tile's sign-off of ``make-signoff-1`` (a load of up to 20 on 15 cores),
+and stopped at 80% of its first round, 27.7 minutes in, so that it would not
+slow that run further: 5,698 markers at 80%, against 6,170 at 80% (21.7
+minutes on 14 threads) in ``cluster-route-9``. About 8% fewer markers for
+roughly the same CPU time: the lower density does not by itself shorten the
+cluster's detailed route.
+
+What it shows
+-------------
+
+- The bands are not full; the placer's target density packs the connected
+  logic into a fifth of them. At 0.35 the global route is 8% shorter, design
+  repair inserts less than half the buffers, and setup at the global route
+  is nearly met (-2.0 against -48.6 ps). The slew misses behind long wires
+  that the global route's repair left (613.5 ps at ``place7551/A`` in
+  ``cluster-route-9``, see below) are gone but one.
+- Hold at the global route is worse (-20.8 ps): the repair stopped at its
+  round limit. The routed database's ECO stage repairs hold on extracted
+  wires, so this is not yet a miss; it is not measured here.
+- The detailed route's first round barely changes: the markers are not a
+  matter of the bands' fill. Not read yet: where the M2 markers of the first
+  round stand (the router writes its report only at its end).
+
+In ``cluster-route-9`` the worst slew pins after the global route's repair
+were nets from a ``BUFx16f`` or ``BUFx3`` over 130 to 190 um of wire with
+35 to 44 fF (``u_cfg/wire12193`` at (111, 92) to ``u_cfg/_3844_`` at (184,
+35), 522 ps; ``place7831`` at (198, 36) to ``place7830`` at (199, 201), 378
+ps): wires of the 150 um repair limit that the global route's layer
+assignment put on resistive layers. They were read with OpenSTA on the global
+route's parasitics (``estimate_parasitics -global_routing``).
+
+Not run: the density in the committed flow. ``make-signoff-1`` was started
+before this exploration with 0.55, and is the run of record.

@@ -91,8 +91,17 @@ CORNERS = slow typical fast
 FINAL ?= $(ECO)
 VIEWS = $(FINAL)/katla_tile.lef $(foreach corner,$(CORNERS),$(FINAL)/katla_tile_$(corner).lib)
 
-views: eco
+# The views follow the final database's file, so that a second make signoff after a stop
+# keeps a finished tile (the phony eco target reruns the ECO stage and rewrites every view,
+# and the cluster's flow, whose stages depend on the tile's Liberty, then starts again).
+views: $(FINAL)/6_final.odb
 	$(MAKE) --no-print-directory -f flow/tile/Makefile $(VIEWS) $(FINAL)/katla_tile_insertion.tcl
+
+$(ECO)/6_final.odb:
+	$(MAKE) --no-print-directory -f flow/tile/Makefile eco
+
+$(RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory -f flow/tile/Makefile final
 
 # mean clock insertion at the port registers at each corner, in func, for the cluster's balance
 $(FINAL)/katla_tile_insertion.tcl: $(VIEWS) scripts/check_port_clocks.tcl

@@ -53,7 +53,7 @@ signoff-cluster-flow:
 	$(call step,cluster-flow,$(CLUSTER) views NUM_CORES=$(CLUSTER_FLOW_CORES))
 
 signoff-cluster-run:
-	$(call step,signoff-cluster,signoff run signoff/cluster.toml -j 8 $(SIGNOFF_ARGS))
+	$(call step,signoff-cluster,signoff run signoff/cluster.toml -j 12 $(SIGNOFF_ARGS))
 
 # own checks on the final databases and netlists, beside the cluster's sign-off
 signoff-checks:

@@ -387,3 +387,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - 157 after round 3 (117 RECTONLY from the spine's width rule)
      - -
+   * - ``cluster-density-1``
+     - cluster, RTL at freeze
+     - exploration: placement density 0.35 from the floorplan of ``cluster-route-9``, to global route; detailed route stopped in its first round
+     - -2.0 (global route, after repair)
+     - -2.0
+     - -20.8 (global route)
+     - 0
+     - 5,698 at 80% of round 0
+     - -

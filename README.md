@@ -12,31 +12,41 @@ TAP. The chip carries 48 copies of the cluster.
 
 ![routed tile](doc/images/tile_routed.png)
 
-The routed tile of run `tile-route-3` (its final database), with cells
-coloured by unit: the four elements in the middle and east, the halo units in
-the west third. The cluster of run `cluster-route-9` after global routing,
-with tiles and macros as boxes and the top's cells coloured by unit, clock
-and hold cells in their own colours, is in `doc/images/cluster_placed.png`;
-its routed picture waits for that run's final database.
+The routed tile of run `tile-route-3` (its final database; `make-signoff-1`
+rebuilt the same picture), with cells coloured by unit: the four elements in
+the middle and east, the halo units in the west third. The cluster of run
+`make-signoff-1` after global routing, with tiles and macros as boxes and the
+top's cells coloured by unit, clock and hold cells in their own colours, is
+in `doc/images/cluster_placed.png`: the configuration unit and the
+sequencer crowd the south band's middle, where that run's detailed route
+stalled. The routed cluster's picture waits for a routed database of the
+current flow.
 
 **Status.** The flow was reworked after commit `3f4630c` to close at the
 cause. The tile rebuilt with it is signed off: `tile-signoff-7`, SIGNOFF
-PASS, 27 checks, hold +8.8 ps at FF without a later stage. The cluster's clock
-distribution is now drawn from the floorplan (a spine to a driver beside each
-tile's clock pin and eight band taps balanced to the tiles, see the
-specification's clocking section), its logic stays in the bands, hold is
-repaired in the flow, and the five clock and timing ECO stages are retired for
-one query-driven stage. On that flow's clock tree the top's port registers
-spread 39.7 ps at SS and 23.5 ps at FF before routing, against 62.5 ps
-(63.8 ps and 68.2 ps on the earlier eco5 database). The cluster built by the
-current scripts (`cluster-route-9`) is not signed off: its detailed route had
-not finished, and its spine's width rule leaves markers that a rerun with the
-corrected rule removes. The last signed-off cluster (`cluster-signoff-5`,
-SIGNOFF PASS) is the eco5 database of the retired ECO stages at commit
-`3f4630c`, with the tile of `tile-signoff-6`; the current tile's halo pins on
-M5 moved with its new straps, so that pair does not stand for the current
-scripts. `make signoff` has not been run end to end from a clean checkout
-(see Use). The signoff pending list is empty.
+PASS, 27 checks, hold +8.8 ps at FF without a later stage; the first
+`make signoff` from a clean checkout (`make-signoff-1`, started at commit
+`ae9c3a3`) rebuilt the same tile to the last digit of sign-off's figures and
+passed its sign-off again. The cluster's clock distribution is drawn from the
+floorplan (a spine to a driver beside each tile's clock pin and eight band
+taps balanced to the tiles, see the specification's clocking section), its
+logic stays in the bands, hold is repaired in the flow, and the five clock
+and timing ECO stages are retired for one query-driven stage. On that tree
+the top's port registers spread 26.6 ps at SS and 14.3 ps at FF before
+routing (`make-signoff-1`), against 62.5 ps (63.8 and 68.2 ps on the
+earlier eco5 database). **The cluster built by the current scripts is not
+signed off.** In `make-signoff-1` its global route first failed on one row
+of gcells over the south macros (fixed by giving M6 and M7 no margin), and
+its detailed route then stalled at 62 markers, 51 of them in one patch of
+the south band where the placer packs the configuration unit and the bank
+controllers (x = 200 to 220 um); the bands are 15% full on average
+(`cluster-density-1`). A lower placement density is the next step; its run
+had not reached its detailed route at this commit. The last signed-off
+cluster (`cluster-signoff-5`, SIGNOFF PASS) is the eco5 database of the
+retired ECO stages at commit `3f4630c`, with the tile of `tile-signoff-6`;
+the current tile's halo pins on M5 moved with its new straps, so that pair
+does not stand for the current scripts. No `make signoff` has run to its
+end, and release 1.0 is not made. The signoff pending list is empty.
 
 ## RTL freeze
 
@@ -59,9 +69,9 @@ report, a review finding or a failing test.
 | top cells | planned 18,000, ceiling 36,000 | 25,009 synthesized (24,985 in sign-off's count), 31,215 after the ECO stages | `cluster-route-5`, `own-checks-6` |
 | tile utilization | 60% | 63.8% routed | `tile-signoff-7` |
 | outline (locked goals) | tile 6,700 to 6,850 um2, cluster at most 110,000 um2 | tile 6,785.9 um2, cluster 109,162.1 um2 | `tile-signoff-7`, `cluster-signoff-5` |
-| cluster port registers on the new clock tree (own measure, before routing) | spread at most 62.5 ps | 39.7 ps at SS, 23.5 ps at FF | `cluster-route-9` |
-| cluster hold cells | - | 2,511 after the tree and global route (3,491 over the retired stages) | `cluster-route-9`, `correlation-1` |
-| detailed route time | - | tile 60 min on 8 threads (156 before); cluster not shorter (48 min first round on 7 threads) | `tile-route-3`, `cluster-route-9` |
+| cluster port registers on the new clock tree (own measure, before routing) | spread at most 62.5 ps | 26.6 ps at SS, 14.3 ps at FF with the final tile views (39.7 and 23.5 ps with the earlier views in `cluster-route-9`) | `make-signoff-1` |
+| cluster hold cells | - | 2,438 after the tree and global route (2,511 in `cluster-route-9`, 3,491 over the retired stages) | `make-signoff-1`, `correlation-1` |
+| detailed route time | - | tile 44.2 min on 14 threads (60 on 8, 156 before); cluster not finished: six rounds in 111 min on 14 threads, 62 markers left in one crowded patch | `make-signoff-1`, `tile-route-3` |
 | CI (`make test`) | 20 min aim | 16.8 min in a fresh clone with an empty HOME | dry run of `.ci/run` |
 | tile outline | 1.4 wide for 1 tall | core 94.88 by 67.77 um (1.400), held since `tile-route-2` | own floorplan check |
 | cluster outline | two rows of four, channels at most 12 um | 448.0 by 243.6 um, widest channel 12.000 um | own cluster floorplan check |
@@ -159,7 +169,10 @@ tile's flow beside the cluster's synthesis, the tile's sign-off beside the
 cluster's flow, and the own checks that need no sign-off output beside the
 cluster's sign-off. It keeps each step's log, exit code and time in
 `build/signoff-status`, prints the wall time, and fails at the end if any
-step failed. It has not yet been run end to end from a clean checkout; the
-records `tile-route-3` and `cluster-route-9` give each stage's time. `build/`
+step failed. Its first run from a clean checkout (`make-signoff-1`) built and
+signed off the tile in 110 min (78.5 min of flow on 14 threads, then its
+sign-off beside the cluster's flow) and did not finish the cluster; the
+record gives each stage's time. `python3 scripts/run_times.py` prints a
+run's step and stage times from `build/`. `build/`
 may be a link to a cache folder; every result is rebuilt from committed
 files.

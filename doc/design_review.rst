@@ -402,8 +402,11 @@ its status is kept in the README's results table and in the pending lists.
        13 ps between taps at SS and about 7 ps at FF.
      - medium
      - Measured 539 to 559 ps at SS and 294 to 305 ps at FF across the eight
-       taps. A finer last step was not built.
-     - run ``cluster-clock-1``; sign-off ``clocks``
+       taps (``cluster-clock-1``), and 534 to 552 ps and 291 to 301 ps with
+       the final tile views, the top's port registers then 26.6 ps apart at
+       SS (``make-signoff-1``, on the placement's estimate). A finer last step
+       was not built.
+     - runs ``cluster-clock-1``, ``make-signoff-1``; sign-off ``clocks``
    * - C8
      - tck's 324 sinks are given to the builder as one net, and scan hops
        between band sections have no lockup latch.

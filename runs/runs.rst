@@ -396,3 +396,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - 5,698 at 80% of round 0
      - -
+   * - ``make-signoff-1``
+     - tile and cluster, RTL at freeze
+     - first ``make signoff`` from a clean checkout: tile to sign-off (SIGNOFF PASS, 27 checks, the figures of ``tile-signoff-7``); cluster global route failed once (overflow on one gcell row), then passed with M6 and M7 unreserved; detailed route stalled after 6 rounds
+     - tile 0.0 (latch), cluster +3.2 (global route)
+     - cluster 0
+     - tile +8.8, cluster +4.1 (global route)
+     - cluster 0 after the fix (386 before)
+     - tile 0, pass; cluster 62 after round 5
+     - tile 4,078.3

@@ -108,5 +108,48 @@ ps): wires of the 150 um repair limit that the global route's layer
 assignment put on resistive layers. They were read with OpenSTA on the global
 route's parasitics (``estimate_parasitics -global_routing``).
 
-Not run: the density in the committed flow. ``make-signoff-1`` was started
-before this exploration with 0.55, and is the run of record.
+Placement at 0.35 with the final tile views
+-------------------------------------------
+
+After ``make-signoff-1``'s detailed route stalled over a macro in the south
+band, the same placement density was tried on that run's floorplan, with the
+final tile views and its global-route margins (M6 and M7 unreserved), on four
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after global route and its repair
+     - ``make-signoff-1`` (0.55)
+     - this run (0.35)
+   * - hold cells from the tree's repair
+     - 2,322
+     - 1,701
+   * - top port registers at SS, on the placement's estimate
+     - 529.1 to 555.7 ps
+     - 529.6 to 557.2 ps
+   * - global route, extra rounds, wire
+     - 16.5 min, 15, 602,811 um
+     - 15.0 min, 10, 598,674 um
+   * - design repair, hold cells on the global route
+     - 221 buffers in 131 nets, 116
+     - 237 buffers in 148 nets, 61
+   * - setup at SS, TNS
+     - +3.2 ps, 0
+     - -5.8 ps, -9.8 ps
+   * - hold at FF
+     - +4.1 ps
+     - +14.7 ps
+   * - pins over the slew limit
+     - 1 (321.7 ps)
+     - 2 (332.2 and 320.9 ps)
+   * - cells between x = 200 and 225 um in the south band
+     - 839 (116.0 um2)
+     - 455 (60.8 um2)
+
+Its detailed route was started at 07:59 on 14 threads; it had not finished
+when this record was written.
+
+Not run: the density in the committed flow, which stays at 0.55 until a
+detailed route at 0.35 is seen to converge. ``make-signoff-1`` is the run
+of record.

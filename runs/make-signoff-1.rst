@@ -125,6 +125,9 @@ Cluster detailed route (14 threads), by round:
    * - 5
      - 62
      - 16.9 (one thread busy)
+   * - 6
+     - 62
+     - 20.2 (one thread busy); the route was stopped at 07:59 in round 7
 
 After round 5 (the router's report of that round)::
 
@@ -136,26 +139,35 @@ After round 5 (the router's report of that round)::
   eolKeepOut           3      0      0      0      0      0      3      0      0
 
 51 of the 62 markers lie in one patch of the south band, x = 200 to 220 um
-and y = 10 to 40 um, around and over the top of the macros under tiles 1 and
-2, where attempt 1's global route overflowed: M6 shorts and M4 spacing
-between ``bus_data``, the configuration unit's nets, bank 1 and the band's
-clock leaves. Of the rest, three are at tile 4's pin
+and y = 10 to 40 um, where attempt 1's global route overflowed: M6 shorts
+and M4 spacing between ``bus_data``, the configuration unit's nets, bank 1
+and the band's clock leaves. Of the rest, three are at tile 4's pin
 ``tile_n_rx_data[13]`` on M6 (a short with VDD and the tile), five on M2 at
-(188.6, 203.5) um, the others single. The router spent its last two rounds
-on the patch with one thread each and removed one marker.
+(188.6, 203.5) um, the others single. The router spent rounds 4 to 6 on the
+patch with one thread each and removed one marker; the route was stopped
+at 07:59 as not converging.
 
-Cause, as read: the patch is where the placer packs the configuration unit,
-the sequencer and the bank controllers to its target density (the densest
-10 um bins, 59 to 68%, lie in the south band between x = 150 and 290 um in
-``cluster-density-1``), while the bands are 15% full on average. Taking
-M6's global-route margin away let the global route pass by putting more
-wire on M6 over that patch than the detailed route can draw. The fix at the
-cause is to spread the logic: a placement density of 0.35 shortened the
-global route by 8%, halved design repair and met setup there to 2 ps
-(``cluster-density-1``). A run of the cluster with the final tile views and
-that density, from this run's floorplan, was started at 07:31 in a folder
-of its own; it had not reached its detailed route when this record was
-written.
+Cause, as read on the global route's database: the patch lies over the macro
+``g_bank[1].g_macro[1]`` (tile 1's bank 1, x = 201.3 to 218.0 um, up to y =
+43.1 um), whose obstructions take M1 to M4. The south band is 46 um tall, so
+above its macros there are only about 3 um of rows, and every east-west wire
+between the band's logic on either side of a macro crosses it on M6, the one
+horizontal layer left. The band's middle, between tile 1's bank 1 and tile
+2's bank 0, holds the configuration unit and the sequencer, which talk to
+all eight bank controllers (``doc/images/cluster_placed.png``): 839 cells
+(116 um2) stand between x = 200 and 225 um in the band. Taking M6's
+global-route margin away let the global route pass by planning more M6
+over the macro than the detailed route can draw. Fixes that address it, not
+yet tried: keep the configuration unit's and the sequencer's logic away from
+the macros' tops or split it between the bands, or cross the macros on
+another layer; a lower placement density only thins the logic there (below).
+
+A run of the cluster with the final tile views and a placement density of
+0.35, from this run's floorplan, was started at 07:31 in a folder of its own
+(``cluster-density-1``, second part): 455 cells (60.8 um2) between x = 200
+and 225 um, its global route 15.0 min with 10 extra rounds, setup -5.8 ps
+(TNS -9.8 ps) and hold +14.7 ps; its detailed route started at 07:59 on 14
+threads and had not finished when this record was written.
 
 What was not run
 ----------------

@@ -37,11 +37,13 @@ routing (`make-signoff-1`), against 62.5 ps (63.8 and 68.2 ps on the
 earlier eco5 database). **The cluster built by the current scripts is not
 signed off.** In `make-signoff-1` its global route first failed on one row
 of gcells over the south macros (fixed by giving M6 and M7 no margin), and
-its detailed route then stalled at 62 markers, 51 of them in one patch of
-the south band where the placer packs the configuration unit and the bank
-controllers (x = 200 to 220 um); the bands are 15% full on average
-(`cluster-density-1`). A lower placement density is the next step; its run
-had not reached its detailed route at this commit. The last signed-off
+its detailed route then stalled at 62 markers, 51 of them over one macro of
+the south band (x = 200 to 220 um), where M6 is the only east-west layer
+left above the macros and the configuration unit and the sequencer send
+their wires across. The bands are 15% full on average, the placer packs the
+connected logic to 55% (`cluster-density-1`); a lower placement density
+(0.35) halves the cells beside that macro, and its detailed route had not
+finished at this commit. The last signed-off
 cluster (`cluster-signoff-5`, SIGNOFF PASS) is the eco5 database of the
 retired ECO stages at commit `3f4630c`, with the tile of `tile-signoff-6`;
 the current tile's halo pins on M5 moved with its new straps, so that pair

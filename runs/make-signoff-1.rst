@@ -34,8 +34,9 @@ The tile: detailed route 44.2 min on 14 threads, five rounds (7,635, 880,
 606, 21, 0 markers), 9.1 h of CPU; the ECO stage found nothing to change
 and kept the routed database (its last lines, read while the run went on:
 ``eco: 0 cells added, 0 resized or moved, 0 nets touched`` and ``eco:
-nothing to change, the routed database is kept``). The tile rebuilt to the same database as ``tile-route-3``: its
-placement picture is byte for byte the committed one, and sign-off's
+nothing to change, the routed database is kept``). The tile rebuilt to the
+same database as ``tile-route-3``: its placement and routed pictures are
+byte for byte the committed ones, and sign-off's
 figures equal those of ``tile-signoff-7`` to the last digit (hold
 8.758 ps, wire length 115,089 um, power 9.7875 mW), so
 ``runs/signoff.csv`` was rewritten unchanged. Tile sign-off::
@@ -57,8 +58,8 @@ The cluster's global route failed after its 30 rounds against overflow::
   [ERROR GRT-0116] Global routing finished with congestion.
 
 The two-dimensional overflow was one gcell row, y = 34.77 to 35.34 um and
-x = 200 to 215 um, along the top of the south band's macros under tiles 1
-and 2 (capacity 7, demand 8), on nets of bank 1, the configuration unit and
+x = 200 to 215 um, over the macro of tile 1's bank 1 in the south band
+(capacity 7, demand 8), on nets of bank 1, the configuration unit and
 the band's clock leaves; the overflow grew again after round 20 (the reports
 of rounds 20, 25 and 30). M7 carried 4.1% of the route and M6 20.6%.
 ``cluster-route-9`` had passed the same stage after 19 rounds with the
@@ -77,7 +78,7 @@ Fixes
   tile view and, through the cluster's Liberty prerequisites, restarted the
   cluster from its floorplan. It was stopped after one minute, before it
   wrote any database; it had removed the ECO folder's ``6_1_fill.odb``
-  (nothing reads it after the final report) and overwritten the tile's
+  (the sign-off, the own checks and the hand-off read ``6_final.odb``) and overwritten the tile's
   ``6_eco.log`` of attempt 1, whose last lines are quoted above from the
   run's console.
 
@@ -172,14 +173,24 @@ threads and had not finished when this record was written.
 What was not run
 ----------------
 
-The cluster's detailed route had not finished when this record was written,
-so the cluster's fill, final report, ECO stage, views, sign-off, its own
-checks, flat timing, the IR margin, the hand-off views and the release were
-not run on this flow's database, and the run gives no wall time for a whole
-``make signoff``. The stage times so far: tile 78.5 min to its views (44.2
-min of it the detailed route on 14 threads); cluster synthesis 1.3 min;
-cluster synthesis to tree 22.7 min (global placement 10.9 min of it, beside
-the tile's sign-off and an exploration) and global route 22.4 min (failed)
-then 16.5 min; cluster detailed route over 111 min for six rounds. The tile's
-own checks of phase 3 were not run either: attempt 1 was stopped before
-them and attempt 2 had not reached them.
+The cluster's detailed route was stopped unfinished, so the cluster's fill,
+final report, ECO stage, views, sign-off, its own checks, flat timing, the
+IR margin, the hand-off views and the release were not run on this flow's
+database, and the run gives no wall time for a whole ``make signoff``. The
+stage times: tile 78.5 min to its views (44.2 min of it the detailed route
+on 14 threads); cluster synthesis 1.3 min; cluster synthesis to tree 22.7
+min (global placement 10.9 min of it, beside the tile's sign-off and an
+exploration); global route 22.4 min (failed), then 16.5 min; detailed route
+147 min from its start to the stop, rounds 0 to 6 taking 131.5 min of it.
+Of the tile's own checks in phase 3, attempt 1 ran two before it was
+stopped, on the final tile::
+
+  core 94.88 x 67.77 um, utilization 63.8%, aspect 1.400
+  chains 12, 385 to 386 flops
+  check_floorplan: pass
+  slvt 7235 of 28093 cells, 25.8%
+  check_slvt: pass
+
+The others (port registers, scan shift, four-state reset, cells by class)
+were not reached in either attempt; ``own-checks-7`` ran them on the same
+database.

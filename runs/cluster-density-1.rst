@@ -147,8 +147,22 @@ threads:
      - 839 (116.0 um2)
      - 455 (60.8 um2)
 
-Its detailed route was started at 07:59 on 14 threads; it had not finished
-when this record was written.
+Its detailed route was started at 07:59 on 14 threads, alone on the
+machine. Its first round left 9,126 markers in 21.1 min (10,614 in 24.6 min
+at 0.55 in ``make-signoff-1``), 218 of them M6 shorts (254) and two RECTONLY
+on M3 (none)::
+
+  Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0      0    112      0    243      0     89      0     50      0
+  EOL                  0      0    321      0     42      0    110      0      5      0      7      0      0
+  Metal Spacing       50      0    177      0    316      0    220      0     41      0     21      0     11
+  Recheck              6      0   1555      0    872      0    428      0    122      0     30      0      3
+  Rect Only            0      0      0      0      2      0      0      0      0      0      0      0      0
+  Short                0      1    566     22    139     15    166     30    268     13    218      6     90
+  eolKeepOut           0      0   2043      0    152      0    381      0    144      0     39      0      0
+
+The later rounds had not finished when this record was written; whether
+the patch over the macro clears is not known yet.
 
 Not run: the density in the committed flow, which stays at 0.55 until a
 detailed route at 0.35 is seen to converge. ``make-signoff-1`` is the run

@@ -161,8 +161,29 @@ on M3 (none)::
   Short                0      1    566     22    139     15    166     30    268     13    218      6     90
   eolKeepOut           0      0   2043      0    152      0    381      0    144      0     39      0      0
 
-The later rounds had not finished when this record was written; whether
-the patch over the macro clears is not known yet.
+Later rounds, by markers after each (minutes): 917 (29.3), 455 (8.2), 26
+(7.3), 19 (5.1), 19 (5.0), 9 (8.0), 9 (0.8); at 0.55 the same rounds left
+1,255, 694, 80, 63, 62 and 62, rounds 4 to 6 taking 17 to 20 minutes on one
+thread. The nine left after round 6, from the router's report of that
+round:
+
+- six on M4 (spacing and end-of-line, one V4 cut) along the east edge of
+  the macro ``g_bank[1].g_macro[1]`` (x = 218.03 um, y = 33.4 to 37.7 um),
+  wires of the configuration unit, bank 1 and ``ctl_halo_n`` hugging the
+  macro's M4 obstruction, and five M6 shorts just west of it (x = 212.3 to
+  217.8 um) among the configuration unit's nets: the same crossing as in
+  ``make-signoff-1``, much thinned;
+- tile 4's pin ``tile_n_rx_data[13]`` at (58.68, 130.69) um: an M6 short
+  with VDD and the tile, and a V6 cut spacing, as in ``make-signoff-1``.
+  The same pin failed in both placements, so its cause lies at the tile's
+  pin and the cluster's supply straps beside it, not in the placement;
+- one M2 short at (299.2, 16.1) um between ``bist_fail_address[29]`` and a
+  TAP net.
+
+The route was still in its ninth round when this record was written. So a
+lower density clears most of the crowding but not all: the macro's edge
+and the one tile pin need their own fixes (a keep-out along the macros'
+edges, and a look at that pin against the supply straps).
 
 Not run: the density in the committed flow, which stays at 0.55 until a
 detailed route at 0.35 is seen to converge. ``make-signoff-1`` is the run

@@ -168,7 +168,9 @@ A run of the cluster with the final tile views and a placement density of
 (``cluster-density-1``, second part): 455 cells (60.8 um2) between x = 200
 and 225 um, its global route 15.0 min with 10 extra rounds, setup -5.8 ps
 (TNS -9.8 ps) and hold +14.7 ps; its detailed route started at 07:59 on 14
-threads, left 9,126 markers after its first round (21.1 min), and had not
+threads, left 9,126 markers after its first round (21.1 min) and 9 after
+its seventh (125 min in all): six along the same macro's east edge, the
+short at tile 4's pin, one elsewhere (``cluster-density-1``). It had not
 finished when this record was written.
 
 What was not run

@@ -169,9 +169,10 @@ A run of the cluster with the final tile views and a placement density of
 and 225 um, its global route 15.0 min with 10 extra rounds, setup -5.8 ps
 (TNS -9.8 ps) and hold +14.7 ps; its detailed route started at 07:59 on 14
 threads, left 9,126 markers after its first round (21.1 min) and 9 after
-its seventh (125 min in all): six along the same macro's east edge, the
-short at tile 4's pin, one elsewhere (``cluster-density-1``). It had not
-finished when this record was written.
+its eighth (84.8 min of rounds); after its sixth the 19 left stood along the
+same macro's east edge, at tile 4's pin ``tile_n_rx_data[13]`` (which
+failed here too) and in one place elsewhere (``cluster-density-1``). It had
+not finished when this record was written.
 
 What was not run
 ----------------

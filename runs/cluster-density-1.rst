@@ -167,22 +167,20 @@ Later rounds, by markers after each (minutes): 917 (29.3), 455 (8.2), 26
 thread. The 19 left after round 5, from the router's report of that round
 (where the 9 of rounds 6 and 7 stand was not read):
 
-- six on M4 (spacing and end-of-line, one V4 cut) along the east edge of
-  the macro ``g_bank[1].g_macro[1]`` (x = 218.03 um, y = 33.4 to 37.7 um),
-  wires of the configuration unit, bank 1 and ``ctl_halo_n`` hugging the
-  macro's M4 obstruction, and five M6 shorts just west of it (x = 212.3 to
-  217.8 um) among the configuration unit's nets, with three end-of-line
-  and one cut marker among them: the same crossing as in
-  ``make-signoff-1``, much thinned;
-- tile 4's pin ``tile_n_rx_data[13]`` at (58.68, 130.69) um: an M6 short
-  with VDD and the tile, and a V6 cut spacing, as in ``make-signoff-1``.
-  The same pin failed in both placements, so its cause lies at the tile's
-  pin and the cluster's supply straps beside it, not in the placement;
+- ten along the east edge of the macro ``g_bank[1].g_macro[1]`` (x =
+  218.03 um, y = 33.4 to 37.7 um): six M4 spacing and three M4 end-of-line
+  markers between the macro's M4 obstruction and wires of the configuration
+  unit, bank 1 and ``ctl_halo_n`` that hug it, and one V4 cut spacing;
+- five M6 shorts just west of that edge (x = 212.3 to 217.8 um) among the
+  configuration unit's nets: the same crossing as in ``make-signoff-1``,
+  much thinned;
+- three at tile 4's pin ``tile_n_rx_data[13]`` at (58.68, 130.69) um: M6
+  shorts with the tile and with VDD, and a V6 cut spacing, as in
+  ``make-signoff-1``. The same pin failed in both placements, so its cause
+  lies at the tile's pin and the cluster's supply straps beside it, not in
+  the placement;
 - one M2 short at (299.2, 16.1) um between ``bist_fail_address[29]`` and a
   TAP net.
-
-(Markers of one place are counted once by the router; the report lists them
-by rule.)
 
 The route was still in its ninth round when this record was written. So a
 lower density clears most of the crowding but not all: the macro's edge

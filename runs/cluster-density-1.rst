@@ -182,11 +182,14 @@ thread. The 19 left after round 5, from the router's report of that round
 - one M2 short at (299.2, 16.1) um between ``bist_fail_address[29]`` and a
   TAP net.
 
-The route was still in its ninth round when this record was written. So a
-lower density clears most of the crowding but not all: the macro's edge
-and the one tile pin need their own fixes (a keep-out along the macros'
-edges, and a look at that pin against the supply straps).
+Rounds 8 to 10 left 1, 1 and 0 markers (5.9, 0.8 and 0.1 min). The
+detailed route ended clean after 11 rounds: 91.6 min of routing on 14
+threads (15.5 h of CPU), 93.9 min for the stage, 27.1 GB at its peak. So
+at 0.35 the router clears the crowding over the macro and the tile pin by
+itself, slowly at the end (rounds 6 to 8 took 14.7 min for 19 markers). A
+keep-out along the macros' edges and a look at tile 4's pin against the
+supply straps would still shorten the last rounds; neither was tried.
 
-Not run: the density in the committed flow, which stays at 0.55 until a
-detailed route at 0.35 is seen to converge. ``make-signoff-1`` is the run
-of record.
+Not run: the density in the committed flow, which stays at 0.55 in this
+commit; the fill, final report, ECO stage and sign-off of this exploration's
+routed database. ``make-signoff-1`` is the run of record.

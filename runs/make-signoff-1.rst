@@ -171,8 +171,8 @@ and 225 um, its global route 15.0 min with 10 extra rounds, setup -5.8 ps
 threads, left 9,126 markers after its first round (21.1 min) and 9 after
 its eighth (84.8 min of rounds); after its sixth the 19 left stood along the
 same macro's east edge, at tile 4's pin ``tile_n_rx_data[13]`` (which
-failed here too) and in one place elsewhere (``cluster-density-1``). It had
-not finished when this record was written.
+failed here too) and in one place elsewhere (``cluster-density-1``). It
+ended clean after 11 rounds, 93.9 min for the stage.
 
 What was not run
 ----------------

@@ -190,6 +190,12 @@ itself, slowly at the end (rounds 6 to 8 took 14.7 min for 19 markers). A
 keep-out along the macros' edges and a look at tile 4's pin against the
 supply straps would still shorten the last rounds; neither was tried.
 
-Not run: the density in the committed flow, which stays at 0.55 in this
-commit; the fill, final report, ECO stage and sign-off of this exploration's
-routed database. ``make-signoff-1`` is the run of record.
+Its fill and final report then ran (9.1 min for the report); on the final
+database with the flow's SPEF and ``constraints/cluster/flow.sdc``, read by
+OpenSTA one corner a session: setup -28.1 ps at SS (TNS -72.2 ps), hold
++12.0 ps at FF, 24 pins over the slew limit at SS (up to 443.6 ps at
+``u_cfg/_4449_/A2``, on the configuration unit's long read-back wires) and
+5 at FF. These are the routed database's own figures before the ECO stage,
+whose job they are; the ECO stage, the views and sign-off were not run on
+it. The flow's density is now 0.35 (``flow/cluster/config.mk``).
+``make-signoff-1`` is the run of record.

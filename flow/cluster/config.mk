@@ -61,7 +61,12 @@ export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
 export PDN_TCL = $(HOOKS)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.55
+# The bands are 15% full on average; at 0.55 the placer packed the configuration unit and the
+# sequencer beside the south macros, and make-signoff-1's detailed route stalled at 62 markers
+# over one macro, where M6 is the band's only east-west layer. At 0.35 (cluster-density-1) the
+# same floorplan routed clean in 11 rounds (93.9 min on 14 threads), with hold +12.0 ps at FF and
+# setup -28.1 ps at SS on the routed wires before the ECO stage, which was not yet run on it.
+export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/post_global_place.tcl

@@ -41,9 +41,10 @@ its detailed route then stalled at 62 markers, 51 of them over one macro of
 the south band (x = 200 to 220 um), where M6 is the only east-west layer
 left above the macros and the configuration unit and the sequencer send
 their wires across. The bands are 15% full on average, the placer packs the
-connected logic to 55% (`cluster-density-1`); a lower placement density
-(0.35) halves the cells beside that macro, and its detailed route had not
-finished at this commit. The last signed-off
+connected logic to 55% (`cluster-density-1`). At a placement density of
+0.35, now the flow's, the same floorplan routed clean in 93.9 min (hold
++12.0 ps at FF and setup -28.1 ps at SS on the routed wires, before the ECO
+stage, which has not yet run on it). The last signed-off
 cluster (`cluster-signoff-5`, SIGNOFF PASS) is the eco5 database of the
 retired ECO stages at commit `3f4630c`, with the tile of `tile-signoff-6`;
 the current tile's halo pins on M5 moved with its new straps, so that pair
@@ -73,7 +74,7 @@ report, a review finding or a failing test.
 | outline (locked goals) | tile 6,700 to 6,850 um2, cluster at most 110,000 um2 | tile 6,785.9 um2, cluster 109,162.1 um2 | `tile-signoff-7`, `cluster-signoff-5` |
 | cluster port registers on the new clock tree (own measure, before routing) | spread at most 62.5 ps | 26.6 ps at SS, 14.3 ps at FF with the final tile views (39.7 and 23.5 ps with the earlier views in `cluster-route-9`) | `make-signoff-1` |
 | cluster hold cells | - | 2,438 after the tree and global route (2,511 in `cluster-route-9`, 3,491 over the retired stages) | `make-signoff-1`, `correlation-1` |
-| detailed route time | - | tile 44.2 min on 14 threads (60 on 8, 156 before); cluster not finished: six rounds in 111 min on 14 threads, 62 markers left in one crowded patch | `make-signoff-1`, `tile-route-3` |
+| detailed route time | - | tile 44.2 min on 14 threads (60 on 8, 156 before); cluster 93.9 min on 14 threads, clean after 11 rounds, at a placement density of 0.35 (at 0.55 it stalled at 62 markers) | `make-signoff-1`, `cluster-density-1`, `tile-route-3` |
 | CI (`make test`) | 20 min aim | 16.8 min in a fresh clone with an empty HOME | dry run of `.ci/run` |
 | tile outline | 1.4 wide for 1 tall | core 94.88 by 67.77 um (1.400), held since `tile-route-2` | own floorplan check |
 | cluster outline | two rows of four, channels at most 12 um | 448.0 by 243.6 um, widest channel 12.000 um | own cluster floorplan check |

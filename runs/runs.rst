@@ -389,12 +389,12 @@ the run did not reach the stage that gives the figure.
      - -
    * - ``cluster-density-1``
      - cluster, RTL at freeze
-     - exploration: placement density 0.35 from the floorplan of ``cluster-route-9``, to global route; detailed route stopped in its first round
-     - -2.0 (global route, after repair)
-     - -2.0
-     - -20.8 (global route)
+     - exploration: placement density 0.35, first from the floorplan of ``cluster-route-9`` (route stopped in its first round), then from that of ``make-signoff-1`` with the final tile views, through detailed route and final report
+     - -2.0, then -5.8 (global route, after repair); -28.1 routed, before the ECO stage
+     - -2.0, then -9.8; -72.2 routed
+     - -20.8, then +14.7 (global route); +12.0 routed
      - 0
-     - 5,698 at 80% of round 0
+     - 0 after 11 rounds, 93.9 min
      - -
    * - ``make-signoff-1``
      - tile and cluster, RTL at freeze

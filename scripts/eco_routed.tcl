@@ -68,18 +68,37 @@ proc eco_repair_design {} {
 }
 # ECO_REPAIR=0: the level script's edits alone (the cluster's clock-tree ECO, which runs as a
 # stage of its own so that the repairs then read the moved wires from the SPEF)
+# Setup repair runs where setup fails, or after design repair changed the netlist: its margin is
+# for the nets that the repairs make, which have no wires yet (EST-0027), and is no reason to edit
+# a routed database that meets setup, whose edits the router then takes the whole die to redraw
+# (the cluster's ECO stage on the routed database of cluster-density-1: 62 min for the router's
+# first round on six threads).
+proc eco_netlist {} {
+  return [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }]
+}
+proc eco_repair_setup {before} {
+  set worst [worst_slack -max]
+  if {$worst >= 0 && [eco_netlist] eq $before} {
+    puts "eco: setup met (worst slack [format %.1f $worst]) and design repair changed nothing; no setup repair"
+    return
+  }
+  repair_timing_helper -setup
+}
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0} {
   puts "eco: no repair"
 } elseif {[info exists ::env(ECO_HOLD_CELLS)] && $::env(ECO_HOLD_CELLS) ne ""} {
   set hold_cells [get_lib_cells $::env(ECO_HOLD_CELLS)]
   set_dont_use $hold_cells
+  set before [eco_netlist]
   eco_repair_design
-  repair_timing_helper -setup
+  eco_repair_setup $before
   unset_dont_use $hold_cells
   repair_timing_helper -hold
 } else {
+  set before [eco_netlist]
   eco_repair_design
-  repair_timing_helper
+  eco_repair_setup $before
+  repair_timing_helper -hold
 }
 # an optional level script after the repairs (the cluster's delay cells for hold)
 if {[info exists ::env(ECO_POST_TCL)] && $::env(ECO_POST_TCL) ne "" && !([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0)} {

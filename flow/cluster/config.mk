@@ -87,9 +87,12 @@ export CLUSTER_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
-# Wires over 150 um get repeaters in design repair: a read-back wire of 223 um from one BUFx16f
-# left 414 ps of slew at the slow corner (cluster-signoff-2).
+# Wires over 150 um get repeaters in the design repair after global routing (grt_repair.tcl; the
+# flow's own repairs pass no wire limit): a read-back wire of 223 um from one BUFx16f left 414 ps
+# of slew at the slow corner (cluster-signoff-2).
 export MAX_WIRE_LENGTH = 150
+# setup margin of the repair after global routing, in ps (grt_repair.tcl gives the figures)
+export GRT_SETUP_MARGIN = 20
 
 # routing
 # signals to M7; M8 and M9 carry power only

@@ -405,3 +405,21 @@ the run did not reach the stage that gives the figure.
      - cluster 0 after the fix (386 before)
      - tile 0, pass; cluster 62 after round 5
      - tile 4,078.3
+   * - ``cluster-eco-1``
+     - cluster, RTL at freeze
+     - the ECO stage on ``cluster-density-1``'s routed database: repairs found the read-back setup paths and 22 slew misses in under a minute; its detailed route redrew the whole die (62 min for the first round on six threads) and was stopped
+     - -28.1 routed; +29.0 after the repairs (estimate)
+     - -72.2 routed
+     - +12.0 routed
+     - -
+     - 1,605 after the ECO's first round (stopped)
+     - -
+   * - ``cluster-grt-repair-1``
+     - cluster, RTL at freeze
+     - global-route stage with the 150 um wire limit and a 20 ps setup margin, on ``cluster-density-1``'s tree: one round, then a second run with two rounds
+     - -10.6 (one round), +56.8 (two more rounds)
+     - -48.3, then 0
+     - +14.7, then +15.0
+     - 0
+     - -
+     - -

@@ -218,9 +218,12 @@ if {[info exists ::env(ECO_DRC_REPORT)] && [file exists $::env(ECO_DRC_REPORT)]}
 }
 set touched [lsort -unique $touched]
 
+# nets named like an instance are renamed before either write (scripts/unique_net_names.tcl)
+source scripts/unique_net_names.tcl
 set out $::env(ECO_RESULTS)
 if {[llength $added] == 0 && [llength $resized] == 0 && [llength $touched] == 0} {
   puts "eco: nothing to change, the routed database is kept"
+  unique_net_names
   filler_placement $::env(FILL_CELLS)
   write_db $out/6_1_fill.odb
   write_sdc -no_timestamp $out/6_1_fill.sdc
@@ -348,6 +351,7 @@ while {[catch {detailed_route {*}$route_args} message]} {
   }
   puts "eco: $pin_name has no access point; $freed nets within 3 um of it routed again (attempt $attempt)"
 }
+unique_net_names
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

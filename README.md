@@ -24,32 +24,29 @@ current flow.
 
 **Status.** The flow was reworked after commit `3f4630c` to close at the
 cause. The tile rebuilt with it is signed off: `tile-signoff-7`, SIGNOFF
-PASS, 27 checks, hold +8.8 ps at FF without a later stage; the first
-`make signoff` from a clean checkout (`make-signoff-1`, started at commit
-`ae9c3a3`) rebuilt the same tile to the last digit of sign-off's figures and
-passed its sign-off again. The cluster's clock distribution is drawn from the
-floorplan (a spine to a driver beside each tile's clock pin and eight band
-taps balanced to the tiles, see the specification's clocking section), its
-logic stays in the bands, hold is repaired in the flow, and the five clock
-and timing ECO stages are retired for one query-driven stage. On that tree
-the top's port registers spread 26.6 ps at SS and 14.3 ps at FF before
-routing (`make-signoff-1`), against 62.5 ps (63.8 and 68.2 ps on the
-earlier eco5 database). **The cluster built by the current scripts is not
-signed off.** In `make-signoff-1` its global route first failed on one row
-of gcells over the south macros (fixed by giving M6 and M7 no margin), and
-its detailed route then stalled at 62 markers, 51 of them over one macro of
-the south band (x = 200 to 220 um), where M6 is the only east-west layer
-left above the macros and the configuration unit and the sequencer send
-their wires across. The bands are 15% full on average, the placer packs the
-connected logic to 55% (`cluster-density-1`). At a placement density of
-0.35, now the flow's, the same floorplan routed clean in 93.9 min (hold
-+12.0 ps at FF and setup -28.1 ps at SS on the routed wires, before the ECO
-stage, which has not yet run on it). The last signed-off
+PASS, 27 checks, hold +8.8 ps at FF without a later stage, rebuilt to the
+last digit of sign-off's figures and signed off again by both runs of
+`make signoff` from a clean checkout (`make-signoff-1`, `make-signoff-2`).
+The cluster's clock distribution is drawn from the floorplan (a spine to a
+driver beside each tile's clock pin and eight band taps balanced to the
+tiles, see the specification's clocking section), its logic stays in the
+bands, hold is repaired in the flow, and the five clock and timing ECO stages
+are retired for one query-driven stage. In `make-signoff-2` (commit
+`6a9eb30`) the cluster routed clean (15 rounds, 152 min on 14 threads) with
+setup +28.2 ps at SS and hold +11.5 ps at FF on the routed wires before the
+ECO stage; the top's port registers spread 27.6 ps at SS and 15.3 ps at FF on
+the tree. **The cluster built by the current scripts is not signed off.**
+Seven of its nets were over the 320 ps slew limit (up to 341.4 ps), and the
+ECO stage's repair of them began a detailed route over the whole die, which
+could not end within the session with the views and sign-off after it; the
+run was stopped there (5 h 19 min in), so `make signoff` has still not run to
+its end and the 6 h target is not shown. Sign-off's reading of the routed
+database before the ECO stage is in `make-signoff-2`. The last signed-off
 cluster (`cluster-signoff-5`, SIGNOFF PASS) is the eco5 database of the
 retired ECO stages at commit `3f4630c`, with the tile of `tile-signoff-6`;
 the current tile's halo pins on M5 moved with its new straps, so that pair
-does not stand for the current scripts. No `make signoff` has run to its
-end, and release 1.0 is not made. The signoff pending list is empty.
+does not stand for the current scripts. Release 1.0 is not made. The signoff
+pending list is empty.
 
 ## RTL freeze
 

@@ -53,65 +53,6 @@ if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-
-# a cell's size and pin shapes, which a threshold-voltage swap keeps
-proc eco_footprint {master} {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-  }
-  return $shapes
-}
-# ECO_SLEW_VT=1: the driver of each pin within SLEW_MARGIN (%) of its slew limit first takes the
-# SLVT cell of the same footprint, which keeps its wires with ECO_KEEP_VT_SWAPS=1, before design
-# repair buffers what is left. A buffer makes the router redraw the whole die (cluster-eco-1);
-# on make-signoff-2's routed cluster the seven pins over the limit were flop and buffer outputs
-# over long wires, 341 ps at most against 320. Pins come from the slew report, up to three rounds.
-proc eco_slew_pins {} {
-  set file [file join $::env(ECO_REPORTS) eco_slew_check.rpt]
-  report_check_types -max_slew -max_count 2000 -digits 1 > $file
-  set stream [open $file]
-  set pins {}
-  set parsed 0
-  foreach line [split [read $stream] \n] {
-    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} continue
-    incr parsed
-    if {$slew > $limit * (1 - $::env(SLEW_MARGIN) / 100.0)} { lappend pins $pin }
-  }
-  close $stream
-  if {$parsed == 0} { error "eco: the slew report $file has no pin line" }
-  return $pins
-}
-if {[info exists ::env(ECO_SLEW_VT)] && $::env(ECO_SLEW_VT) == 1} {
-  for {set round 0} {$round < 3} {incr round} {
-    set swaps 0
-    set pins [eco_slew_pins]
-    foreach name $pins {
-      set pin [sta::find_pin $name]
-      if {$pin eq "NULL" || $pin eq ""} { puts "eco: slew pin $name not found"; continue }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || $iterm eq ""} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set inst [$driver getInst]
-        set master [$inst getMaster]
-        if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} fast_name]} continue
-        set fast [[ord::get_db] findMaster $fast_name]
-        if {$fast eq "NULL" || [eco_footprint $fast] ne [eco_footprint $master]} continue
-        $inst swapMaster $fast
-        incr swaps
-      }
-    }
-    puts "eco: slew round $round, [llength $pins] pins within $::env(SLEW_MARGIN)% of their limit, $swaps drivers to SLVT"
-    if {$swaps == 0} break
-  }
-}
 # design repair; ECO_MAX_WIRE_UM, which a level script may set, also buffers every longer wire
 # (the cluster's read-back had a 223 um wire from one BUFx16f at 414 ps of slew, which
 # repair_design left)
@@ -205,6 +146,17 @@ if {[info exists ::eco_session_derates] && $::eco_session_derates} {
 # what changed: new cells, resized or moved cells, and nets whose pins differ
 # With ECO_KEEP_VT_SWAPS=1, a cell that only took another threshold voltage of the same cell
 # (the same footprint and pin shapes) keeps its place and its nets keep their wires.
+proc eco_footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shapes
+}
 proc eco_vt_swap {before master} {
   if {![info exists ::env(ECO_KEEP_VT_SWAPS)] || $::env(ECO_KEEP_VT_SWAPS) != 1} { return 0 }
   regsub {_ASAP7_75t_(L|R|SL)$} $before {} base_before

@@ -35,9 +35,8 @@ placed-db:
 floorplan place cts grt route finish:
 	$(ORFS) $@
 
-# The ECO stage on the routed database, as the eco variant: drivers of nets near their slew limit
-# to SLVT where the footprint is the same (their wires kept), then design, setup and hold repair
-# on the routed parasitics, with targets from this database's own timing and electrical state, and the
+# The ECO stage on the routed database, as the eco variant: design, setup and hold repair on the
+# routed parasitics, with targets from this database's own timing and electrical state, and the
 # nets it touched routed again. The flow's run target pipes its log through tee, so the result
 # file is the test of success.
 ECO = $(WORK)/results/asap7/cluster/eco
@@ -59,7 +58,7 @@ eco: $(RESULTS)/6_final.odb
 	  ECO_HOLD_CELLS="*/HB*_ASAP7_75t_*" ECO_HOLD_AT_LOAD_UM=30 \
 	  ECO_POST_TCL=scripts/hold_delay_cells.tcl ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R ECO_HOLD_TARGET=$(ECO_HOLD_MARGIN) \
 	  ECO_DRC_REPORT=$(WORK)/reports/asap7/cluster/base/5_route_drc.rpt \
-	  ECO_REPORTS=$(WORK)/reports/asap7/cluster/eco ECO_SLEW_VT=1 ECO_KEEP_VT_SWAPS=1 \
+	  ECO_REPORTS=$(WORK)/reports/asap7/cluster/eco \
 	  $(ORFS) run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco \
 	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  SLEW_MARGIN=$(ECO_ELECTRICAL_MARGIN) CAP_MARGIN=$(ECO_ELECTRICAL_MARGIN)

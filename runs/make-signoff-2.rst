@@ -137,4 +137,119 @@ unchanged) into the variant ``named``, and sign-off was run on it::
 
   signoff run signoff/cluster.toml -D variant=named -j 12 --out build/signoff/cluster-named
 
-Its result is below.
+It ran from 16:04 to 16:43 (``-j 12``) and was stopped before its
+``drc``, ``levels``, ``faults`` and ``record`` items, to free the machine for
+the ECO database below; so it gives no verdict line. Its items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - items
+     - result
+   * - lock, placement, size, design, structure, equiv, grid, parasitics,
+       power, slack, corners, crossings, bench, coverage, macros, gatesim,
+       clocks, constrained, exceptions, rtl, sdc, ir, lvs, routing, mutants
+     - PASS (lvs 7 of 7, routing 6 of 6, clocks 32 of 32, slack 84 of 84)
+   * - electrical
+     - FAIL, 21 of 25: ``slew/{func,shift,capture,bist}/SS: 7 pins over; worst
+       load_slew12771/A 0.3414 ns (at most 0.32), halo_s_tx_valid[0]$_SDFF_PN0_/QN
+       0.3413 ns``
+   * - rebuilt, frozen, antenna
+     - not applicable
+   * - drc, levels, faults, record
+     - not run (stopped)
+
+Its worst slacks over the four modes: setup +28.2 ps at SS, hold +4.5 ps at
+FF (``g_tile[1].u_tile`` to ``g_bank[1].u_bank/write_data_q[27]``; the
+flow's SPEF read +11.5 ps), so hold misses the +5 ps aim at FF by 0.5 ps on
+sign-off's extraction. Static drop 0.53% at the cluster (VDD). The routed
+cluster of the current flow is one electrical item (seven nets) from the
+verdict that the other items give.
+
+ECO database with threshold-voltage swaps (reverted)
+----------------------------------------------------
+
+To keep the wires, the ECO stage was given a first step (``d37643c``): the
+driver of each pin within 5% of its slew limit takes the SLVT cell of the
+same footprint. On this database it swapped 7 flops (``SDFHx1`` L to SL, one
+``SDFHx2`` R to SL) in one round, after which no pin stood within 5% of its
+limit; design repair then changed nothing, setup stayed +28.2 ps and hold
++11.5 ps on the flow's SPEF, and the stage kept the routed wires (16:31 to
+16:42 with its final report and GDS). Sign-off on it (``-j 12 --record``,
+from 16:43, with the own checks beside it) failed ``parasitics`` (30 of
+32,295 loaded nets without full parasitics at each corner), ``lvs`` and
+``routing`` (30 open nets, e.g. ``g_bank[0].u_bank/_0006_``, whose wire from
+``macro_enable[0]``'s QN on M1 at (58.4, 40.7) um does not reach
+``_1816_/A``, beside the swapped ``halo_s_tx_valid[0]``; and
+``u_cfg/_0085_`` beside ``u_cfg/beat_q[104]``), while ``electrical`` passed
+(25 of 25). It was stopped at 17:13 before its ``drc`` and ``record`` items,
+so ``runs/signoff.csv`` was not written. The open nets belong to cells beside
+the swapped ones; the LEF macros of ``SDFHx1`` L and SL differ only in their
+implant layers. The cause was not found; the step is reverted (``34f5f32``).
+
+The own checks ran on that ECO database beside its sign-off (``make
+signoff-checks``), until stopped at 17:13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - tile floorplan
+     - pass (63.8%, aspect 1.400, 12 chains of 385 to 386 flops)
+   * - cluster floorplan, bands, halo registers, chains
+     - pass (chains 3,476 to 3,486 flops)
+   * - scan chain definition against ``doc/scan_chains.rst``
+     - FAIL: the file was written from the eco5 database; on this one chains
+       2 and 3 are 3,486 flops long (3,485) and the lockup column differs for
+       chains 2, 3, 6 and 7; the committed file was not rewritten
+   * - SLVT share
+     - tile pass; cluster 15.8% (4,818 of 30,427 cells), pass
+   * - port registers, clock insertion and spread (62.5 ps)
+     - tile pass; cluster **pass** at every corner and mode: 577 port
+       registers, 478.3 to 507.5 ps at SS (29.2 ps), 360.0 to 383.4 ps at TT
+       (23.5 ps), 291.6 to 311.8 ps at FF (20.2 ps), where the eco5 database
+       read 63.8 and 68.2 ps
+   * - scan shift simulation
+     - tile pass; cluster ``SCAN PASS``, 12 chains with the stitched lengths
+       and parities
+   * - four-state reset, BIST, cells, flat timing, IR margin, reg2reg, bad
+       inputs, hand-off
+     - not run (stopped)
+
+These figures are from the ECO database, whose 7 swapped flops and open nets
+make it no hand-off candidate; the port-register clocks and the scan chains
+do not pass through the open nets' cells except ``halo_s_tx_valid[0]``, one
+of the 577 port registers.
+
+A mistaken rebuild
+------------------
+
+At 16:43 a command meant to draw the routed cluster's picture was run with
+``make -B``, which remade its prerequisites: it reran the cluster's flow from
+synthesis in ``build/cluster`` and had reached the global route when it was
+stopped at 17:13. It rewrote the base variant's databases from
+``1_synth`` to ``4_cts`` and ``scan_chains.txt`` (the flow repeats exactly
+at a fixed thread count, but this one ran on four threads); the routed and
+final databases (``5_1_grt`` and later, ``named``, ``eco``) are the run's.
+The cluster's sign-off of the ECO database began as that rebuild rewrote
+``1_2_yosys.v``, which sign-off reads as the synthesis netlist, and the own
+checks ran beside it on a loaded machine. The routed picture
+``doc/images/cluster_routed.png`` was drawn before, at 16:06, from the
+``named`` database.
+
+Where this leaves the cluster
+-----------------------------
+
+- Routed clean by the flow alone, with setup +28.2 ps at SS, hold +4.5 ps at
+  FF (sign-off's extraction), the port-register spread within 62.5 ps on the
+  tree, the bands held, and every sign-off item that ran passing but
+  ``electrical`` (7 slew pins, 341.4 ps against 320).
+- Those 7 nets are what the ECO stage is for, but its buffers make the router
+  redraw the whole die, longer than the rest of a session. The next run
+  needs the global route's repair to leave them under the limit (on the
+  global route's estimate they stood at 261 to 281 ps, 1.21 to 1.28 times
+  under the routed figure), or an ECO that keeps the routed wires.
+- The detailed route (152 min) and the tile's flow (78.5 to 118 min) leave
+  ``make signoff`` over 6 h even without an ECO route: the M6 crowding over
+  the south band's bank-1 macro is the router's slow spot.

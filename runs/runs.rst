@@ -423,3 +423,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - -
      - -
+   * - ``make-signoff-2``
+     - tile and cluster, RTL at freeze
+     - second ``make signoff`` from a clean checkout: tile to SIGNOFF PASS again (unchanged figures); cluster with the wire limit and two repair rounds after global routing, routed clean in 15 rounds; stopped in the ECO stage's route (7 slew nets); sign-off by hand on the routed database: every item run passes but ``electrical`` (stopped before ``drc``)
+     - cluster +43.1 (global route), +28.2 routed (flow and sign-off)
+     - cluster 0
+     - cluster +11.2 (global route), +11.5 routed (flow), +4.5 (sign-off)
+     - 0
+     - tile 0; cluster 0 after 15 rounds, 152.2 min; sign-off routing and LVS pass
+     - tile 4,078.3

@@ -13,14 +13,17 @@ TAP. The chip carries 48 copies of the cluster.
 ![routed tile](doc/images/tile_routed.png)
 
 The routed tile of run `tile-route-3` (its final database; `make-signoff-1`
-rebuilt the same picture), with cells coloured by unit: the four elements in
-the middle and east, the halo units in the west third. The cluster of run
-`make-signoff-1` after global routing, with tiles and macros as boxes and the
-top's cells coloured by unit, clock and hold cells in their own colours, is
-in `doc/images/cluster_placed.png`: the configuration unit and the
-sequencer crowd the south band's middle, where that run's detailed route
-stalled. The routed cluster's picture waits for a routed database of the
-current flow.
+and `make-signoff-2` rebuilt the same picture), with cells coloured by unit:
+the four elements in the middle and east, the halo units in the west third.
+
+![routed cluster](doc/images/cluster_routed.png)
+
+The routed cluster of run `make-signoff-2` (its routed database before the
+ECO stage, with the nets renamed for sign-off), tiles and macros as boxes and
+the top's cells coloured by unit, clock and hold cells in their own colours:
+the configuration unit and the sequencer crowd the south band's middle, where
+the detailed route spends its last rounds. The cluster after global routing in
+`make-signoff-1` is in `doc/images/cluster_placed.png`.
 
 **Status.** The flow was reworked after commit `3f4630c` to close at the
 cause. The tile rebuilt with it is signed off: `tile-signoff-7`, SIGNOFF
@@ -33,15 +36,18 @@ tiles, see the specification's clocking section), its logic stays in the
 bands, hold is repaired in the flow, and the five clock and timing ECO stages
 are retired for one query-driven stage. In `make-signoff-2` (commit
 `6a9eb30`) the cluster routed clean (15 rounds, 152 min on 14 threads) with
-setup +28.2 ps at SS and hold +11.5 ps at FF on the routed wires before the
-ECO stage; the top's port registers spread 27.6 ps at SS and 15.3 ps at FF on
-the tree. **The cluster built by the current scripts is not signed off.**
-Seven of its nets were over the 320 ps slew limit (up to 341.4 ps), and the
-ECO stage's repair of them began a detailed route over the whole die, which
-could not end within the session with the views and sign-off after it; the
-run was stopped there (5 h 19 min in), so `make signoff` has still not run to
-its end and the 6 h target is not shown. Sign-off's reading of the routed
-database before the ECO stage is in `make-signoff-2`. The last signed-off
+setup +28.2 ps at SS and hold +11.5 ps at FF on the flow's routed wires;
+sign-off on that database (before the ECO stage, nets renamed) passed every
+item that it ran but `electrical`, with setup +28.2 ps at SS and hold +4.5 ps
+at FF on its own extraction, and the own port-register check passed at every
+corner (29.2 ps at SS, 20.2 ps at FF, against 62.5 ps). **The cluster built by the current scripts is not signed off.**
+Seven of its nets were over the 320 ps slew limit (up to 341.4 ps; sign-off's
+`electrical` FAIL), and the ECO stage's repair of them began a detailed route
+over the whole die, which could not end within the session with the views and
+sign-off after it; the run was stopped there (5 h 19 min in), so `make
+signoff` has still not run to its end and the 6 h target is not shown. An
+ECO that swapped the seven drivers to SLVT to keep the wires left 30 open
+nets beside them in sign-off and is reverted (`make-signoff-2`). The last signed-off
 cluster (`cluster-signoff-5`, SIGNOFF PASS) is the eco5 database of the
 retired ECO stages at commit `3f4630c`, with the tile of `tile-signoff-6`;
 the current tile's halo pins on M5 moved with its new straps, so that pair
@@ -69,14 +75,14 @@ report, a review finding or a failing test.
 | top cells | planned 18,000, ceiling 36,000 | 25,009 synthesized (24,985 in sign-off's count), 31,215 after the ECO stages | `cluster-route-5`, `own-checks-6` |
 | tile utilization | 60% | 63.8% routed | `tile-signoff-7` |
 | outline (locked goals) | tile 6,700 to 6,850 um2, cluster at most 110,000 um2 | tile 6,785.9 um2, cluster 109,162.1 um2 | `tile-signoff-7`, `cluster-signoff-5` |
-| cluster port registers on the new clock tree (own measure, before routing) | spread at most 62.5 ps | 26.6 ps at SS, 14.3 ps at FF with the final tile views (39.7 and 23.5 ps with the earlier views in `cluster-route-9`) | `make-signoff-1` |
+| cluster port registers on the new clock tree (own check, routed) | spread at most 62.5 ps | pass: 29.2 ps at SS, 23.5 ps at TT, 20.2 ps at FF (27.6 and 15.3 ps on the tree) | `make-signoff-2` (on its reverted ECO database) |
 | cluster hold cells | - | 2,438 after the tree and global route (2,511 in `cluster-route-9`, 3,491 over the retired stages) | `make-signoff-1`, `correlation-1` |
-| detailed route time | - | tile 44.2 min on 14 threads (60 on 8, 156 before); cluster 93.9 min on 14 threads, clean after 11 rounds, at a placement density of 0.35 (at 0.55 it stalled at 62 markers) | `make-signoff-1`, `cluster-density-1`, `tile-route-3` |
+| detailed route time | - | tile 44.2 min on 14 threads (60 on 8, 156 before); cluster 152.2 min on 14 threads, clean after 15 rounds (93.9 min and 11 rounds in `cluster-density-1`, before the wire limit; at 0.55 it stalled at 62 markers) | `make-signoff-1`, `make-signoff-2`, `cluster-density-1`, `tile-route-3` |
 | CI (`make test`) | 20 min aim | 16.8 min in a fresh clone with an empty HOME | dry run of `.ci/run` |
 | tile outline | 1.4 wide for 1 tall | core 94.88 by 67.77 um (1.400), held since `tile-route-2` | own floorplan check |
 | cluster outline | two rows of four, channels at most 12 um | 448.0 by 243.6 um, widest channel 12.000 um | own cluster floorplan check |
 | tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode (0.0 ps is a lockup latch borrowing; flop to flop +87.7 ps at SS in func), hold +8.8 ps at FF | `tile-signoff-7` |
-| cluster sign-off slack, four modes | 0 | setup +33.5 ps at SS (func and capture), +35.1 ps (bist), +1,126.2 ps (shift); hold +8.6 ps (FF) | `cluster-signoff-5` |
+| cluster sign-off slack, four modes | 0 | current flow, routed, before the ECO stage: setup +28.2 ps at SS, hold +4.5 ps at FF (aim +5 ps), `electrical` FAIL on 7 slew pins (`make-signoff-2`, sign-off stopped before `drc`); last signed off: setup +33.5 ps at SS, hold +8.6 ps (`cluster-signoff-5`) | `make-signoff-2`, `cluster-signoff-5` |
 | cluster clocks | sign-off's bars | port skew 44.2 ps at SS, 46.4 ps at TT, 49.7 ps at FF against 62.5 ps; clock-pin slew 52.5 ps at TT against 60 ps; tile clock pins 21 to 34 ps at SS after their buffers (130 to 428 ps before) | `cluster-signoff-5`, `cluster-route-7` |
 | routing | no overflow, clean | tile 0 markers after 5 rounds (60 min); cluster 0 overflow, 0 markers after 7 rounds, 0 after each ECO stage | `tile-route-3`, `cluster-route-6`, `cluster-route-7`, `cluster-route-8` |
 | DRC and LVS | clean | tile pass; cluster LVS pass, DRC pass on 225 of the die's 1,125 windows | `tile-signoff-7`, `cluster-signoff-5` |
@@ -136,7 +142,7 @@ seen to fail on (`make test-own-checks`):
 | MBIST on the cluster netlist, clean and with a fault (R3, R4) | `make check-bist` | pass on the cluster's final netlist |
 | flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | PASS in every mode at both corners (setup +14.6 ps at SS, hold +2.8 ps at FF); all 108 chain hops (R8) met in shift; in capture the hops into the tiles' scan_in latches are set false only after the check traces each latch to SI pins alone with SE held at 0 (it fails with scan_en left free) |
 | SLVT share at each level | `scripts/check_slvt.tcl` | tile 26.8%, cluster 16.0% |
-| clock insertion and skew at the port registers | `check-clocks` of each level's flow | tile pass at every corner and mode; cluster FAIL at every corner and mode (spread 63.8 ps at the slow corner, 65.0 ps at the typical, 68.2 ps at the fast one, against 62.5 ps; 97.2 ps on eco3), a listed miss |
+| clock insertion and skew at the port registers | `check-clocks` of each level's flow | tile pass at every corner and mode; cluster pass at every corner and mode on `make-signoff-2`'s routed cluster (29.2, 23.5 and 20.2 ps at SS, TT and FF against 62.5 ps; on its reverted ECO database); FAIL on the earlier eco5 database (63.8 and 68.2 ps) |
 | static drop at 1.25 times the sweep power (R7) | `scripts/check_ir_margin.py` | 1.25 x (0.095% + 0.793%) = 1.110%, pass |
 | cells added after synthesis, by class | `make report-cells-tile`, `report-cells-cluster` (`scripts/cell_classes.tcl`) | tile 26,146 synthesized to 27,035; cluster 25,009 to 31,215 (`correlation-1`, earlier databases) |
 | tile flop-to-flop setup beside the latches' borrowing | `make report-reg2reg-tile` | +87.7 ps at SS in func (`tile-signoff-7`) |

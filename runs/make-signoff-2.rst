@@ -183,9 +183,15 @@ from 16:43, with the own checks beside it) failed ``parasitics`` (30 of
 ``_1816_/A``, beside the swapped ``halo_s_tx_valid[0]``; and
 ``u_cfg/_0085_`` beside ``u_cfg/beat_q[104]``), while ``electrical`` passed
 (25 of 25). It was stopped at 17:13 before its ``drc`` and ``record`` items,
-so ``runs/signoff.csv`` was not written. The open nets belong to cells beside
-the swapped ones; the LEF macros of ``SDFHx1`` L and SL differ only in their
-implant layers. The cause was not found; the step is reverted (``34f5f32``).
+so ``runs/signoff.csv`` was not written. The LEF macros of ``SDFHx1`` L and SL differ
+only in their implant layers. Read afterwards with OpenDB, the open nets have
+no wire at all in the ECO database and a wire in the ``named`` one (for
+example ``u_cfg/_0085_`` on the swapped ``u_cfg/beat_q[104]``'s QN, and
+``net9629`` on the swapped ``u_cfg/bus_tiles[7]``'s SE): the master swap in
+the ECO session left the nets on the swapped cells' pins unrouted, and the
+stage, which counts a threshold-voltage swap as keeping its wires
+(``ECO_KEEP_VT_SWAPS``), wrote them so. The step is reverted (``34f5f32``),
+and ``ECO_KEEP_VT_SWAPS=1``, which no level sets, now stops the stage.
 
 The own checks ran on that ECO database beside its sign-off (``make
 signoff-checks``), until stopped at 17:13:

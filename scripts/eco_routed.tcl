@@ -145,7 +145,13 @@ if {[info exists ::eco_session_derates] && $::eco_session_derates} {
 
 # what changed: new cells, resized or moved cells, and nets whose pins differ
 # With ECO_KEEP_VT_SWAPS=1, a cell that only took another threshold voltage of the same cell
-# (the same footprint and pin shapes) keeps its place and its nets keep their wires.
+# (the same footprint and pin shapes) keeps its place and its nets are not routed again. That
+# does not keep their wires: in make-signoff-2 seven flops swapped to SLVT in this session left
+# the 30 nets on their pins without wires (sign-off: 30 open nets), so the setting stops the
+# stage until the swap is made to keep them. No level sets it.
+if {[info exists ::env(ECO_KEEP_VT_SWAPS)] && $::env(ECO_KEEP_VT_SWAPS) == 1} {
+  error "eco: ECO_KEEP_VT_SWAPS=1 leaves the swapped cells' nets without wires (make-signoff-2)"
+}
 proc eco_footprint {master} {
   set shapes [list [$master getWidth] [$master getHeight]]
   foreach mterm [$master getMTerms] {

@@ -45,3 +45,31 @@ The hook now runs two rounds (commit ``6a9eb30``), and the cluster's ECO
 stage repairs setup only where setup fails or design repair changed the
 netlist. ``make-signoff-2`` is the first full run with them. The stage took
 18.8 min (first run) and 11.1 min (second run) beside other work.
+
+Third run: a 30% slew margin
+----------------------------
+
+After ``make-signoff-2`` (seven routed nets at 333 to 341 ps over the 320 ps
+limit, which this stage's estimate had put at 261 to 281 ps), the stage was
+run once more on the same tree (``cluster-density-1``'s, which starts the
+stage at the same figures as ``make-signoff-2``'s: setup -180.4 ps, hold
++9.8 ps) with design repair 30% under the slew limit (``GRT_SLEW_MARGIN``),
+four threads, 18.7 min beside a CI run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - design repair
+     - after the round
+   * - 1
+     - 731 buffers in 436 nets (563 in 387 at 10%)
+     - setup +12.1 ps, hold +15.0 ps
+   * - 2
+     - 5 slew violations, 49 long wires; 53 buffers
+     - setup +34.6 ps at SS, TNS 0, hold +15.0 ps at FF, no slew or
+       capacitance violator, no overflow
+
+Against the 10% margin of ``make-signoff-2`` (setup +43.1 ps, hold +11.2
+ps), hold gains 3.8 ps and setup keeps 34.6 ps. The routed figures at this
+margin are not measured: no detailed route ran on it.

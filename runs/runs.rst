@@ -416,10 +416,10 @@ the run did not reach the stage that gives the figure.
      - -
    * - ``cluster-grt-repair-1``
      - cluster, RTL at freeze
-     - global-route stage with the 150 um wire limit and a 20 ps setup margin, on ``cluster-density-1``'s tree: one round, then a second run with two rounds
-     - -10.6 (one round), +56.8 (two more rounds)
-     - -48.3, then 0
-     - +14.7, then +15.0
+     - global-route stage with the 150 um wire limit and a 20 ps setup margin, on ``cluster-density-1``'s tree: one round, then a second run with two rounds; a third run with two rounds at a 30% slew margin
+     - -10.6 (one round), +56.8 (two more rounds), +34.6 (30%)
+     - -48.3, then 0, 0
+     - +14.7, then +15.0, +15.0
      - 0
      - -
      - -

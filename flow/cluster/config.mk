@@ -93,6 +93,8 @@ export CAP_MARGIN = 10
 export MAX_WIRE_LENGTH = 150
 # setup margin of the repair after global routing, in ps (grt_repair.tcl gives the figures)
 export GRT_SETUP_MARGIN = 20
+# slew margin (%) of the repair after global routing (grt_repair.tcl gives the figures)
+export GRT_SLEW_MARGIN = 30
 
 # routing
 # signals to M7; M8 and M9 carry power only

@@ -19,7 +19,7 @@ proc grt_repair_round {round} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   log_cmd repair_design -verbose -max_wire_length $::env(MAX_WIRE_LENGTH) \
-    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   set flow_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : ""}]
   set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
   repair_timing_helper -setup
@@ -35,6 +35,10 @@ proc grt_repair_round {round} {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_$round.rpt
   estimate_parasitics -global_routing
 }
+# Slew is repaired GRT_SLEW_MARGIN (%) under the limit: on make-signoff-2's routed wires seven
+# nets stood over the 320 ps limit (up to 341.4 ps) that this stage's estimate had put at 261 to
+# 281 ps, 1.21 to 1.28 times less, and the ECO stage's buffers for them make the router redraw
+# the whole die (cluster-eco-1).
 # Two rounds: in the first the repeaters of the long wires stand where the repair put them, over
 # tiles and macros too, and legalization moves them to the rows; the second repairs on the
 # legal placement. With one round setup read +32.8 ps before legalization and -10.6 ps after it

@@ -47,7 +47,10 @@ over the whole die, which could not end within the session with the views and
 sign-off after it; the run was stopped there (5 h 19 min in), so `make
 signoff` has still not run to its end and the 6 h target is not shown. An
 ECO that swapped the seven drivers to SLVT to keep the wires left 30 open
-nets beside them in sign-off and is reverted (`make-signoff-2`). The last signed-off
+nets beside them in sign-off and is reverted (`make-signoff-2`). Since that
+run the flow renames nets named like an instance in its ECO stage, and its
+repair after global routing keeps 30% under the slew limit (10% in the run),
+tried at the global route only (`cluster-grt-repair-1`). The last signed-off
 cluster (`cluster-signoff-5`, SIGNOFF PASS) is the eco5 database of the
 retired ECO stages at commit `3f4630c`, with the tile of `tile-signoff-6`;
 the current tile's halo pins on M5 moved with its new straps, so that pair

@@ -45,7 +45,7 @@ proc clock_balance_sinks {net} {
 set block [ord::get_db_block]
 set ::clock_balance_sinks {}
 foreach tap [dict keys $::clock_tree_taps] {
-  set pins [clock_balance_sinks [$block findNet $tap]]
+  set pins [clock_balance_sinks [$block findNet ${tap}_net]]
   if {![llength $pins]} { error "clock balance: no register below $tap" }
   dict set ::clock_balance_sinks $tap $pins
 }
@@ -112,7 +112,7 @@ proc clock_balance_delay {first count} {
   set delay [odb::dbInst_create $block $delay_master $name]
   $delay setLocation $x [expr {$y + [$delay_master getHeight]}]
   $delay setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] disconnect
   [$delay findITerm A] connect $input

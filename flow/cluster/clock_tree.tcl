@@ -34,7 +34,12 @@ proc clock_buffer {name master x y input} {
   $inst setLocation [expr {[katla::um $x] - $width / 2}] [expr {[katla::um $y] - $height / 2}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  # The output net is named after the buffer with the suffix _net: a net named like an
+  # instance breaks the SPEF that the flow writes and reads back (each of its nodes, such as
+  # clk_spine_root:19, reads as a pin of the instance), so that the final report and the ECO
+  # stage of make-signoff-2 timed the spine and band nets without their wires (1,001 STA-1652
+  # warnings), and Yosys rejects such a netlist.
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -144,7 +149,7 @@ foreach iterm [$clk_net getITerms] {
     if {$x > $boundary} { incr k }
   }
   $iterm disconnect
-  $iterm connect [$block findNet clk_band_${side}_$k]
+  $iterm connect [$block findNet clk_band_${side}_${k}_net]
   dict incr moved clk_band_${side}_$k
 }
 dict for {tap count} $moved {
@@ -152,7 +157,7 @@ dict for {tap count} $moved {
 }
 
 # the builder takes the band nets and tck, and the gated nets below them
-set ::clock_tree_nets [concat [dict keys $::clock_tree_taps] tck]
+set ::clock_tree_nets [concat [lmap tap [dict keys $::clock_tree_taps] { string cat $tap _net }] tck]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gclk [[$inst findITerm GCLK] getNet]

@@ -432,3 +432,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - tile 0; cluster 0 after 15 rounds, 152.2 min; sign-off routing and LVS pass
      - tile 4,078.3
+   * - ``correlation-2``
+     - cluster, ``make-signoff-2``'s routed database
+     - the flow's routed hold against sign-off's: the flow's SPEF loses the designed clock nets' nodes (nets named like their buffers, STA-1652); renamed and extracted again, the flow gives sign-off's +4.5 ps; net names fixed (``153b2d7``)
+     - -
+     - -
+     - +32.1 on the path (flow SPEF), +4.488 (extracted again), +4.5 (sign-off)
+     - -
+     - -
+     - -

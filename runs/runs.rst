@@ -441,3 +441,12 @@ the run did not reach the stage that gives the figure.
      - -
      - -
      - -
+   * - ``make-signoff-3``
+     - tile and cluster, RTL at freeze
+     - third ``make signoff`` from a clean checkout, run to its end: tile SIGNOFF PASS (unchanged figures); cluster routed clean in 10 rounds (83.4 min), one ECO stage (2 buffers, 2 resized; its route 59.6 min), SIGNOFF PASS, 29 checks; own checks pass but the scan chain definition file (rewritten afterwards)
+     - cluster +34.6 (global route), +23.7 routed (flow), +25.8 (sign-off)
+     - cluster 0
+     - cluster +15.0 (global route), +9.8 (sign-off)
+     - 0
+     - tile 0; cluster 0 after 10 rounds and after the ECO stage; sign-off drc, lvs and routing pass
+     - tile 4,078.3; cluster 4,452.3

@@ -13,49 +13,43 @@ TAP. The chip carries 48 copies of the cluster.
 ![routed tile](doc/images/tile_routed.png)
 
 The routed tile of run `tile-route-3` (its final database; `make-signoff-1`
-and `make-signoff-2` rebuilt the same picture), with cells coloured by unit:
+to `make-signoff-3` rebuilt the same database), with cells coloured by unit:
 the four elements in the middle and east, the halo units in the west third.
 
 ![routed cluster](doc/images/cluster_routed.png)
 
-The routed cluster of run `make-signoff-2` (its routed database before the
-ECO stage, with the nets renamed for sign-off), tiles and macros as boxes and
-the top's cells coloured by unit, clock and hold cells in their own colours:
-the configuration unit and the sequencer crowd the south band's middle, where
-the detailed route spends its last rounds. The cluster after global routing in
+The routed cluster of run `make-signoff-3` (its final database, after the
+ECO stage), tiles and macros as boxes and the top's cells coloured by unit,
+clock and hold cells in their own colours: the configuration unit and the
+sequencer crowd the south band's middle. The cluster after global routing in
 `make-signoff-1` is in `doc/images/cluster_placed.png`.
 
 **Status.** The flow was reworked after commit `3f4630c` to close at the
-cause. The tile rebuilt with it is signed off: `tile-signoff-7`, SIGNOFF
-PASS, 27 checks, hold +8.8 ps at FF without a later stage, rebuilt to the
-last digit of sign-off's figures and signed off again by both runs of
-`make signoff` from a clean checkout (`make-signoff-1`, `make-signoff-2`).
-The cluster's clock distribution is drawn from the floorplan (a spine to a
-driver beside each tile's clock pin and eight band taps balanced to the
-tiles, see the specification's clocking section), its logic stays in the
-bands, hold is repaired in the flow, and the five clock and timing ECO stages
-are retired for one query-driven stage. In `make-signoff-2` (commit
-`6a9eb30`) the cluster routed clean (15 rounds, 152 min on 14 threads) with
-setup +28.2 ps at SS and hold +11.5 ps at FF on the flow's routed wires;
-sign-off on that database (before the ECO stage, nets renamed) passed every
-item that it ran but `electrical`, with setup +28.2 ps at SS and hold +4.5 ps
-at FF on its own extraction, and the own port-register check passed at every
-corner (29.2 ps at SS, 20.2 ps at FF, against 62.5 ps). **The cluster built by the current scripts is not signed off.**
-Seven of its nets were over the 320 ps slew limit (up to 341.4 ps; sign-off's
-`electrical` FAIL), and the ECO stage's repair of them began a detailed route
-over the whole die, which could not end within the session with the views and
-sign-off after it; the run was stopped there (5 h 19 min in), so `make
-signoff` has still not run to its end and the 6 h target is not shown. An
-ECO that swapped the seven drivers to SLVT to keep the wires left 30 open
-nets beside them in sign-off and is reverted (`make-signoff-2`). Since that
-run the flow renames nets named like an instance in its ECO stage, and its
-repair after global routing keeps 30% under the slew limit (10% in the run),
-tried at the global route only (`cluster-grt-repair-1`). The last signed-off
-cluster (`cluster-signoff-5`, SIGNOFF PASS) is the eco5 database of the
-retired ECO stages at commit `3f4630c`, with the tile of `tile-signoff-6`;
-the current tile's halo pins on M5 moved with its new straps, so that pair
-does not stand for the current scripts. Release 1.0 is not made. The signoff
-pending list is empty.
+cause. One `make signoff` from a clean checkout (`make-signoff-3`, started at
+commit `0c4820a`, every file it read as at that commit) rebuilt both levels
+and signed both off: the tile SIGNOFF PASS (27 checks, hold +8.8 ps at FF,
+the same database as `tile-signoff-7`), and the cluster **SIGNOFF PASS**
+(29 checks) on the database of the current scripts, for the first time, with
+setup +25.8 ps at SS and hold +9.8 ps at FF in every mode on sign-off's
+extraction. The cluster's clock distribution is drawn from the floorplan (a
+spine to a driver beside each tile's clock pin and eight band taps balanced
+to the tiles, see the specification's clocking section), its logic stays in
+the bands, hold is repaired in the flow, and the five clock and timing ECO
+stages are retired for one query-driven stage. In that run the cluster's
+detailed route took 83.4 min (10 rounds; 152.2 min in `make-signoff-2`), and
+its one ECO stage put 2 buffers on one SRAM input net and resized 2 cells,
+whose detailed route redrew the whole die (59.6 min). The run's
+scan chain definition check failed against the file of the retired eco5
+database; the file has been regenerated from the run's final database.
+The run reached the end of the cluster's sign-off 5 h 3 min after its
+start (the record gives each step's time); the own flat timing check failed in capture mode at SS (-1.0 ps on
+one reset path into tile 0), a listed miss.
+Since that run, the designed clock nets no longer share their buffers'
+names (commit `153b2d7`): the flow's own SPEF lost their wire nodes, so its
+routed hold (+11.5 ps in `make-signoff-2`) and its ECO stage's targets
+disagreed with sign-off (+4.5 ps) (`correlation-2`). With the fix the ECO
+stage reads the clock tree as sign-off does; it is not yet run through a
+route. Release 1.0 is not made. The signoff pending list is empty.
 
 ## RTL freeze
 
@@ -75,29 +69,29 @@ report, a review finding or a failing test.
 | tile latency, input to output register | at most 16 cycles | 15 | signoff `bench`, `tile-signoff-7` |
 | bank loop, read address to macro write | at most 26 cycles | 22 (asserted in `katla_bank`) | signoff `bench`, cluster bench |
 | tile cells | planned 26,000, ceiling 52,000 | 26,146 synthesized, 28,101 placed with taps and buffers | `tile-signoff-7` |
-| top cells | planned 18,000, ceiling 36,000 | 25,009 synthesized (24,985 in sign-off's count), 31,215 after the ECO stages | `cluster-route-5`, `own-checks-6` |
+| top cells | planned 18,000, ceiling 36,000 | 25,009 synthesized (24,985 in sign-off's count), 30,596 logic cells in the final database (31,215 after the retired ECO stages) | `make-signoff-3` |
 | tile utilization | 60% | 63.8% routed | `tile-signoff-7` |
-| outline (locked goals) | tile 6,700 to 6,850 um2, cluster at most 110,000 um2 | tile 6,785.9 um2, cluster 109,162.1 um2 | `tile-signoff-7`, `cluster-signoff-5` |
-| cluster port registers on the new clock tree (own check, routed) | spread at most 62.5 ps | pass: 29.2 ps at SS, 23.5 ps at TT, 20.2 ps at FF (27.6 and 15.3 ps on the tree) | `make-signoff-2` (on its reverted ECO database) |
-| cluster hold cells | - | 2,438 after the tree and global route (2,511 in `cluster-route-9`, 3,491 over the retired stages) | `make-signoff-1`, `correlation-1` |
-| detailed route time | - | tile 44.2 min on 14 threads (60 on 8, 156 before); cluster 152.2 min on 14 threads, clean after 15 rounds (93.9 min and 11 rounds in `cluster-density-1`, before the wire limit; at 0.55 it stalled at 62 markers) | `make-signoff-1`, `make-signoff-2`, `cluster-density-1`, `tile-route-3` |
+| outline (locked goals) | tile 6,700 to 6,850 um2, cluster at most 110,000 um2 | tile 6,785.9 um2, cluster 109,162.1 um2 | `make-signoff-3` |
+| cluster port registers on the new clock tree (own check, routed) | spread at most 62.5 ps | pass: 29.7 ps at SS, 23.3 ps at TT, 20.0 ps at FF, every mode (27.6 and 15.3 ps on the tree) | `make-signoff-3` (final database) |
+| cluster hold cells | - | 2,314 in the final database, none added by the ECO stage (3,491 over the retired stages) | `make-signoff-3`, `correlation-1` |
+| detailed route time | - | tile 41.0 min on 14 threads (60 on 8, 156 before); cluster 83.4 min on 14 threads, clean after 10 rounds (152.2 min and 15 rounds in `make-signoff-2`), and 59.6 min for the ECO stage's route of 30 nets, which redraws the whole die | `make-signoff-3`, `make-signoff-2` |
 | CI (`make test`) | 20 min aim | 16.8 min in a fresh clone with an empty HOME | dry run of `.ci/run` |
 | tile outline | 1.4 wide for 1 tall | core 94.88 by 67.77 um (1.400), held since `tile-route-2` | own floorplan check |
 | cluster outline | two rows of four, channels at most 12 um | 448.0 by 243.6 um, widest channel 12.000 um | own cluster floorplan check |
-| tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode (0.0 ps is a lockup latch borrowing; flop to flop +87.7 ps at SS in func), hold +8.8 ps at FF | `tile-signoff-7` |
-| cluster sign-off slack, four modes | 0 | current flow, routed, before the ECO stage: setup +28.2 ps at SS, hold +4.5 ps at FF (aim +5 ps), `electrical` FAIL on 7 slew pins (`make-signoff-2`, sign-off stopped before `drc`); last signed off: setup +33.5 ps at SS, hold +8.6 ps (`cluster-signoff-5`) | `make-signoff-2`, `cluster-signoff-5` |
-| cluster clocks | sign-off's bars | port skew 44.2 ps at SS, 46.4 ps at TT, 49.7 ps at FF against 62.5 ps; clock-pin slew 52.5 ps at TT against 60 ps; tile clock pins 21 to 34 ps at SS after their buffers (130 to 428 ps before) | `cluster-signoff-5`, `cluster-route-7` |
-| routing | no overflow, clean | tile 0 markers after 5 rounds (60 min); cluster 0 overflow, 0 markers after 7 rounds, 0 after each ECO stage | `tile-route-3`, `cluster-route-6`, `cluster-route-7`, `cluster-route-8` |
-| DRC and LVS | clean | tile pass; cluster LVS pass, DRC pass on 225 of the die's 1,125 windows | `tile-signoff-7`, `cluster-signoff-5` |
+| tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode (0.0 ps is a lockup latch borrowing; flop to flop +87.7 ps at SS in func), hold +8.8 ps at FF | `tile-signoff-7`, `make-signoff-3` (the same figures) |
+| cluster sign-off slack, four modes | 0 | SIGNOFF PASS: setup +25.8 ps at SS (capture; +27.7 ps in func), hold +9.8 ps at FF in every mode (aim +5 ps) | `make-signoff-3` |
+| cluster clocks | sign-off's bars | port skew in func 15.6 ps at SS, 11.4 ps at TT, 10.2 ps at FF against 62.5 ps (56.6 ps in shift against 500 ps); clock-pin slew 32.9 ps at TT against 60 ps | `make-signoff-3` |
+| routing | no overflow, clean | tile 0 markers after 5 rounds; cluster 0 overflow, 0 markers after 10 rounds and after the ECO stage's 5; sign-off routing 6 of 6 | `make-signoff-3` |
+| DRC and LVS | clean | tile pass; cluster LVS pass, DRC pass on 225 of the die's 1,125 windows | `make-signoff-3` |
 | tile clock | slew within sign-off's bar | skew 38.9 ps, port skew 22.8 ps, clock-pin slew 18.9 ps | `tile-signoff-7` |
 | tile port registers (own check) | spread at most 62.5 ps | pass at every corner and mode (21.0 ps at the slow corner) | `own-checks-7` |
-| SLVT share | at most 35% of cells | tile 26.8%, cluster 16.0% (final databases) | own checks (`own-checks-4`, `own-checks-6`) |
-| scan chains | 12, lengths within 2% | tile 385 to 386 flops; cluster 3,476 to 3,486 (0.29%), eco5 database | own checks (`own-checks-4`, `own-checks-6`) |
-| scan shift simulation | every chain | pass on the tile's and the cluster's final netlists, the cluster with its test-mode synchronizer held on | own checks (`own-checks-4`, `own-checks-6`) |
-| memory BIST simulation | clean and faulty, every macro | pass on the cluster's eco5 netlist (R3, R4) | own checks (`own-checks-6`) |
-| four-state reset simulation | no control output unknown | tile pass (19 outputs); cluster pass (31 outputs, eco5 netlist) | own checks (`own-checks-4`, `own-checks-6`) |
-| power at the sweep | - | tile 9.79 mW (`tile-signoff-7`), cluster 190.9 mW (the eight tiles at 9.787 mW each and the macros' estimate in it; one run of `cluster-signoff-3` read 112.4 mW, which is its database's 190.7 mW without the tiles' 78.3 mW) | `tile-signoff-6`, `cluster-signoff-5` |
-| static IR drop | tile 0.3%, cluster 2.1% | tile 0.172% (0.095% before the M5 straps were halved), cluster 0.793% | `tile-signoff-7`, `cluster-signoff-5` |
+| SLVT share | at most 35% of cells | tile 25.8%, cluster 15.7% (final databases) | own checks (`make-signoff-3`) |
+| scan chains | 12, lengths within 2% | tile 385 to 386 flops; cluster 3,476 to 3,486 (0.29%) | own checks (`make-signoff-3`) |
+| scan shift simulation | every chain | pass on the tile's and the cluster's final netlists, the cluster with its test-mode synchronizer held on | own checks (`make-signoff-3`) |
+| memory BIST simulation | clean and faulty, every macro | pass on the cluster's final netlist (R3, R4) | own checks (`make-signoff-3`) |
+| four-state reset simulation | no control output unknown | tile pass (19 outputs); cluster pass (31 outputs) on the final netlists | pass on both final netlists of `make-signoff-3` (19 and 31 control outputs) |
+| power at the sweep | - | tile 9.79 mW, cluster 190.5 mW (the eight tiles at 9.787 mW each and the macros' estimate in it) | `make-signoff-3` |
+| static IR drop | tile 0.3%, cluster 2.1% | tile 0.172% (0.095% before the M5 straps were halved), cluster 0.791% (VSS; VDD 0.531%) | `make-signoff-3` |
 | IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.172% + 0.793%) = 1.206%, pass (the tile of `tile-signoff-7` with the cluster of `cluster-signoff-5`) | own checks (`own-checks-7`) |
 | flat timing across the hierarchy (own check) | 0 | PASS in every mode at both corners: setup +14.6 ps (func, SS), hold +2.8 ps (FF), +12.5 ps (SS); chain hops (R8) met in shift; capture-mode hops set false after their trace | own checks (`own-checks-6`) |
 | mutants caught | 26 of 30, 14 of 20 | tile 29 and 20, cluster 28 and 19 | signoff `mutants` (doc/verification.rst) |
@@ -137,24 +131,22 @@ seen to fail on (`make test-own-checks`):
 
 | check | script or target | last result |
 | --- | --- | --- |
-| tile floorplan, utilization and scan rules | `scripts/check_floorplan.tcl` | pass on the final database of `tile-route-3` (63.8%, aspect 1.400) |
-| cluster floorplan, bands (every logic cell in a band), halo registers (R9), ports, chains and lengths | `make check-cluster-floorplan` | pass on the global route of `cluster-route-9` (22,556 logic cells, all in the bands) |
-| scan chain definition for hand-off | `make scan-chain-def` (`doc/scan_chains.rst`) | written from the cluster's eco5 database, unchanged |
-| scan shift through every chain | `make check-scan` | pass on the tile's and the cluster's final netlists (the cluster's test-mode synchronizer held on, as in sign-off's shift mode; without it 12 of 12 chains stop at the first tile) |
+| tile floorplan, utilization and scan rules | `scripts/check_floorplan.tcl` | pass on the final database of `make-signoff-3` (63.8%, aspect 1.400) |
+| cluster floorplan, bands (every logic cell in a band), halo registers (R9), ports, chains and lengths | `make check-cluster-floorplan` | pass on the final database of `make-signoff-3` (12 chains, 3,476 to 3,486 flops) |
+| scan chain definition for hand-off | `make scan-chain-def` (`doc/scan_chains.rst`) | FAIL in `make-signoff-3` against the file of the eco5 database; the file is rewritten from that run's final database (commit `29c6bf8`) |
+| scan shift through every chain | `make check-scan` | pass on the tile's and the cluster's final netlists of `make-signoff-3` (the cluster's test-mode synchronizer held on, as in sign-off's shift mode; without it 12 of 12 chains stop at the first tile) |
 | four-state reset simulation (Icarus) | `make check-reset`, `scripts/sim_reset_4state.sh` | pass on both final netlists (19 and 31 control outputs) |
-| MBIST on the cluster netlist, clean and with a fault (R3, R4) | `make check-bist` | pass on the cluster's final netlist |
-| flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | PASS in every mode at both corners (setup +14.6 ps at SS, hold +2.8 ps at FF); all 108 chain hops (R8) met in shift; in capture the hops into the tiles' scan_in latches are set false only after the check traces each latch to SI pins alone with SE held at 0 (it fails with scan_en left free) |
-| SLVT share at each level | `scripts/check_slvt.tcl` | tile 26.8%, cluster 16.0% |
-| clock insertion and skew at the port registers | `check-clocks` of each level's flow | tile pass at every corner and mode; cluster pass at every corner and mode on `make-signoff-2`'s routed cluster (29.2, 23.5 and 20.2 ps at SS, TT and FF against 62.5 ps; on its reverted ECO database); FAIL on the earlier eco5 database (63.8 and 68.2 ps) |
-| static drop at 1.25 times the sweep power (R7) | `scripts/check_ir_margin.py` | 1.25 x (0.095% + 0.793%) = 1.110%, pass |
-| cells added after synthesis, by class | `make report-cells-tile`, `report-cells-cluster` (`scripts/cell_classes.tcl`) | tile 26,146 synthesized to 27,035; cluster 25,009 to 31,215 (`correlation-1`, earlier databases) |
-| tile flop-to-flop setup beside the latches' borrowing | `make report-reg2reg-tile` | +87.7 ps at SS in func (`tile-signoff-7`) |
+| MBIST on the cluster netlist, clean and with a fault (R3, R4) | `make check-bist` | pass on the cluster's final netlist of `make-signoff-3` |
+| flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | **FAIL** in `make-signoff-3`: capture mode at SS, setup -1.0 ps on one path (`reset_stage2_n` to a clock gate's enable in tile 0, through the tile's three hold buffers on its reset input); every other mode and corner passes (func setup +27.7 ps at SS, hold +5.8 ps at FF); the hops into the tiles' scan_in latches are set false in capture only after the check traces each latch to SI pins alone with SE held at 0 |
+| SLVT share at each level | `scripts/check_slvt.tcl` | tile 25.8%, cluster 15.7% (`make-signoff-3`) |
+| clock insertion and skew at the port registers | `check-clocks` of each level's flow | tile pass at every corner and mode; cluster pass at every corner and mode on `make-signoff-3`'s final database (29.7, 23.3 and 20.0 ps at SS, TT and FF against 62.5 ps) |
+| static drop at 1.25 times the sweep power (R7) | `scripts/check_ir_margin.py` | 1.25 x (0.172% + 0.791%) = 1.204%, pass (`make-signoff-3`) |
+| cells added after synthesis, by class | `make report-cells-tile`, `report-cells-cluster` (`scripts/cell_classes.tcl`) | tile 26,146 synthesized to 28,093; cluster 25,009 to 30,596 (`make-signoff-3`; 31,215 after the retired stages) |
+| tile flop-to-flop setup beside the latches' borrowing | `make report-reg2reg-tile` | +87.7 ps at SS in func (`tile-signoff-7`); pass in `make-signoff-3` |
 | hand-off views read back by their tools, manifest | `make handoff` | pass on the databases of `tile-signoff-6` and `cluster-signoff-5` |
 
-The results are from the tile's ECO database of `tile-signoff-6`
-(`own-checks-4`) and the cluster's eco5 database of `cluster-route-8`
-(`own-checks-6`), where `make test-own-checks` also ran every bad input
-on the eco5 database (exit 0).
+The results are from the final databases of `make-signoff-3`, where
+`make test-own-checks` ran every bad input (see that record).
 The records list the commands and their last lines, and the bad inputs run
 on each.
 

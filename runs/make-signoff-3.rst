@@ -5,11 +5,11 @@ make signoff from a clean checkout, third run
 15-core machine, started at 17:56 at commit ``0c4820a`` (flows on 14
 threads, sign-off with ``--record``). Nothing else ran beside it but
 single-thread readings at low priority (``correlation-2``, and the readings
-below) and one trial of the clock-tree stage on three threads from 19:36 to
-19:40, while the cluster's global route ran. Commit ``153b2d7`` (the clock
+below) and one trial of the clock-tree stage on three threads from 19:29 to
+19:32, while the cluster's global route ran. Commit ``153b2d7`` (the clock
 nets' names) changed ``flow/cluster/clock_tree.tcl`` and
-``clock_balance.tcl`` at 19:41, after the run's clock-tree stage had read
-them (19:23 to 19:27); no later stage reads them, so every file that the run
+``clock_balance.tcl`` at 19:36, after the run's clock-tree stage had read
+them (19:18 to 19:21); no later stage reads them, so every file that the run
 read is as at ``0c4820a``.
 
 Steps
@@ -117,13 +117,12 @@ and hold +11.7 ps at FF. Design repair at 5% under the limits found one slew
 violation and put 2 buffers on its net; setup repair, which then runs with
 its 25 ps margin, resized 2 cells on ``u_cfg/beat_q[97]``'s path (+26.9 ps
 after); hold repair found nothing under 5 ps. It touched 9 nets and routed
-30 again (the cells in a row within 1 um of a moved cell). Read afterwards
-on the routed database before the stage (OpenSTA, the flow's SPEF, SS), the
-pins over 290 ps were ``g_tile[4].u_tile/test_mode`` (387.0 ps),
-``g_tile[0].u_tile/test_mode`` (315.2 ps) and ``g_tile[4].u_tile/in_data[10]``
-(296.9 ps): the net is the tiles' ``test_mode``, which the repair after
-global routing had left on its estimate. The stage's detailed route redrew
-the whole die again: 24.9 min for the first round, 59.6 min in all.
+30 again (the cells in a row within 1 um of a moved cell). Its edits, read from the
+two variants' DEF files: the buffers ``g_bank[2].g_macro[1].u_sram/load_slew13075``
+(``BUFx3``) and ``wire13076`` (``BUFx2``) on one SRAM input net, and
+``u_cfg/_3418_`` (``OR3x2`` to ``OR3x4``) and ``u_cfg/load_slew12240``
+(``BUFx16f`` RVT to SLVT) for setup. The stage's detailed route redrew the
+whole die again: 24.9 min for the first round, 59.6 min in all.
 
 The flow's SPEF in this run still has the clock nets named like their
 buffers (the fix ``153b2d7`` came after the run's tree stage), so the
@@ -135,7 +134,7 @@ Cluster sign-off
 ----------------
 
 ``signoff run signoff/cluster.toml -j 12 --record`` on the ECO variant's
-final database, from 22:26, beside the own checks::
+final database, from 22:19 to 22:59, beside the own checks::
 
   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
@@ -280,8 +279,10 @@ Where this leaves the cluster
   tile SIGNOFF PASS (27), the cluster SIGNOFF PASS (29), with hold +9.8 ps
   at FF and setup +25.8 ps at SS in every mode on sign-off's extraction, the
   port-register spread 29.7 ps within 62.5 ps from the tree itself, every
-  limited pin at least 19% under the slew limit, and one ECO stage that
-  names no instance.
+  limited pin at least 19% under the slew limit and 30% under its
+  capacitance limit (OpenSTA at SS in func on the view's SPEF: worst
+  ``u_cfg/_3850_/B`` 258.6 ps against 320 ps, ``g_bank[1].u_bank/_2111_/Y``
+  16.0 fF against 23.0 fF), and one ECO stage that names no instance.
 - Misses of this run: the scan chain definition file (rewritten from this
   run's database afterwards), the own flat timing in capture at SS (-1.0
   ps), and the wall time: the cluster's sign-off ended 5 h 3 min after the

@@ -172,8 +172,12 @@ cluster's sign-off. It keeps each step's log, exit code and time in
 `build/signoff-status`, prints the wall time, and fails at the end if any
 step failed. Its first run from a clean checkout (`make-signoff-1`) built and
 signed off the tile in 110 min (78.5 min of flow on 14 threads, then its
-sign-off beside the cluster's flow) and did not finish the cluster; the
-record gives each stage's time. `python3 scripts/run_times.py` prints a
+sign-off beside the cluster's flow) and did not finish the cluster. The
+third (`make-signoff-3`) signed off both levels: the tile's flow took 70.5
+min, the cluster's 192.6 min (detailed route 83.4 min, the ECO stage with
+its route 63.5 min), the cluster's sign-off 39.8 min, and it reached the
+end of that sign-off 5 h 3 min after its start; each record gives each
+stage's time. `python3 scripts/run_times.py` prints a
 run's step and stage times from `build/`. `build/`
 may be a link to a cache folder; every result is rebuilt from committed
 files.

@@ -46,8 +46,8 @@ Steps
      - 0
      - 1.0
    * - ``bad-inputs``, ``handoff``
-     - running when this record was written (23:36)
-     - -
+     - 0, 0
+     - 18.9, 3.0
 
 The tile
 --------
@@ -250,9 +250,18 @@ databases and netlists:
   1.204% against 3.0%, pass.
 - tile flop-to-flop setup beside the latches' borrowing: pass (4,625 flops,
   24 latches).
-- the bad inputs of the own checks (``make test-own-checks``) and the
-  hand-off views (``make handoff``) were still running when this record was
-  written.
+- the bad inputs of the own checks (``make test-own-checks``): exit 0, each
+  own check failed on its bad input.
+- hand-off views (``make handoff``): ``handoff: PASS``; the Liberty, netlist
+  and SPEF of each level read back in OpenROAD at SS, TT and FF and each GDS
+  in KLayout, ``doc/scan_chains.json`` equal to what the final database
+  gives (the file rewritten before this step), 66 files in the manifest. The
+  manifest names commit ``6b4284f``, the checkout's commit when the step ran;
+  the views are from the run's databases, built from ``0c4820a``.
+
+``make signoff`` printed ``wall time 21061 s`` (5 h 51 min) and ended with
+exit 2, for the two failed steps (``scan-chain-definition``,
+``flat-timing``); both verdict lines are SIGNOFF PASS.
 
 Hold at FF on a correct reading
 -------------------------------
@@ -285,10 +294,9 @@ Where this leaves the cluster
   16.0 fF against 23.0 fF), and one ECO stage that names no instance.
 - Misses of this run: the scan chain definition file (rewritten from this
   run's database afterwards), the own flat timing in capture at SS (-1.0
-  ps), and the wall time: the cluster's sign-off ended 5 h 3 min after the
-  start (22:59), the own checks beside it a minute later, flat timing, the
-  IR margin and reg2reg at 5 h 29 min, with the bad inputs and the hand-off
-  views still to come, against 6 h. The ECO stage's route
+  ps), and the run's own exit code (2, for those two steps). The wall time was
+  5 h 51 min, within the 6 h target: the cluster's sign-off ended 5 h 3 min
+  after the start (22:59), the after-steps took the rest. The ECO stage's route
   of 30 nets took 59.6 min because the router redraws the whole die; its
   cause was one SRAM input net that the repair after global routing left
   within 5% of the slew limit on the flow's reading.

@@ -41,8 +41,10 @@ its one ECO stage put 2 buffers on one SRAM input net and resized 2 cells,
 whose detailed route redrew the whole die (59.6 min). The run's
 scan chain definition check failed against the file of the retired eco5
 database; the file has been regenerated from the run's final database.
-The run reached the end of the cluster's sign-off 5 h 3 min after its
-start (the record gives each step's time); the own flat timing check failed in capture mode at SS (-1.0 ps on
+The run took 5 h 51 min from start to end (the cluster's sign-off ended
+at 5 h 3 min; the record gives each step's time), within the 6 h target,
+and ended with exit 2 for two own checks: the scan chain file above, and
+the own flat timing check, which failed in capture mode at SS (-1.0 ps on
 one reset path into tile 0), a listed miss.
 Since that run, the designed clock nets no longer share their buffers'
 names (commit `153b2d7`): the flow's own SPEF lost their wire nodes, so its
@@ -143,7 +145,7 @@ seen to fail on (`make test-own-checks`):
 | static drop at 1.25 times the sweep power (R7) | `scripts/check_ir_margin.py` | 1.25 x (0.172% + 0.791%) = 1.204%, pass (`make-signoff-3`) |
 | cells added after synthesis, by class | `make report-cells-tile`, `report-cells-cluster` (`scripts/cell_classes.tcl`) | tile 26,146 synthesized to 28,093; cluster 25,009 to 30,596 (`make-signoff-3`; 31,215 after the retired stages) |
 | tile flop-to-flop setup beside the latches' borrowing | `make report-reg2reg-tile` | +87.7 ps at SS in func (`tile-signoff-7`); pass in `make-signoff-3` |
-| hand-off views read back by their tools, manifest | `make handoff` | pass on the databases of `tile-signoff-6` and `cluster-signoff-5` |
+| hand-off views read back by their tools, manifest | `make handoff` | pass on the final databases of `make-signoff-3` (66 files) |
 
 The results are from the final databases of `make-signoff-3`, where
 `make test-own-checks` ran every bad input (see that record).
@@ -175,8 +177,8 @@ signed off the tile in 110 min (78.5 min of flow on 14 threads, then its
 sign-off beside the cluster's flow) and did not finish the cluster. The
 third (`make-signoff-3`) signed off both levels: the tile's flow took 70.5
 min, the cluster's 192.6 min (detailed route 83.4 min, the ECO stage with
-its route 63.5 min), the cluster's sign-off 39.8 min, and it reached the
-end of that sign-off 5 h 3 min after its start; each record gives each
+its route 63.5 min), the cluster's sign-off 39.8 min, and it ended 5 h 51 min after its
+start with the own checks and the hand-off views (`make handoff` PASS); each record gives each
 stage's time. `python3 scripts/run_times.py` prints a
 run's step and stage times from `build/`. `build/`
 may be a link to a cache folder; every result is rebuilt from committed

@@ -5,19 +5,16 @@ Katla cluster integration
 chip places it 48 times. Each copy holds eight placements of the hardened
 ``katla_tile``, sixteen ``fakeram_256x64`` macros and the top's own logic, and
 both levels are delivered as views. The views are written from the final
-databases of the tile's ECO stage (signed off in run ``tile-signoff-6``) and of the cluster's
-fifth ECO stage, eco5 (built in ``cluster-route-8``, signed off in
-``cluster-signoff-5``). Ports, packets and registers are specified in the
+databases of both levels after their ECO stage in run ``make-signoff-3``,
+which rebuilt both from a clean checkout and signed both off (SIGNOFF PASS).
+Ports, packets and registers are specified in the
 Katla cluster interface document, and the schedule behind them in the Katla
 stencil cluster specification.
 
-The current flow builds the cluster's clock differently (the specification,
-Clock distribution): a spine drives each tile's clock pin, and the top's
-registers hang on eight band taps balanced to the tiles. The outline, pins,
-power grid, resets, port budgets and test access below do not change with it.
-The clock figures and the hand-off files are those of the signed-off
-databases named above, until the current flow's cluster is signed off and
-``make handoff`` is run on it.
+The cluster's clock is drawn from the floorplan (the specification, Clock
+distribution): a spine drives each tile's clock pin, and the top's registers
+hang on eight band taps balanced to the tiles. The figures below are those of
+``make-signoff-3`` unless a row names another run.
 
 Figures that involve the macros rest on the platform's ``fakeram_256x64``
 views, which have a typical corner only and no power model, and are marked
@@ -204,27 +201,27 @@ grows.
      - run
    * - power at the sweep, one tile
      - 9.79 mW
-     - ``tile-signoff-6``
+     - ``make-signoff-3``
    * - power at the sweep, one cluster
-     - 190.9 mW (estimate)
-     - ``cluster-signoff-5``
+     - 190.5 mW (estimate)
+     - ``make-signoff-3``
    * - static drop, tile
-     - 0.095%
-     - ``tile-signoff-6``
+     - 0.172%
+     - ``make-signoff-3``
    * - static drop, cluster, VSS and VDD
-     - 0.793% and 0.533% (estimate)
-     - ``cluster-signoff-5``
+     - 0.791% and 0.531% (estimate)
+     - ``make-signoff-3``
    * - both levels at 1.25 times the power
-     - 1.25 x (0.095% + 0.793%) = 1.110% (estimate)
-     - ``own-checks-6``
+     - 1.25 x (0.172% + 0.791%) = 1.204% (estimate)
+     - ``make-signoff-3`` (own check)
    * - left for the chip's grid at 1.25 times the power
-     - 3.0% - 1.110% = 1.890%, 13.2 mV of 0.7 V (estimate)
+     - 3.0% - 1.204% = 1.796%, 12.6 mV of 0.7 V (estimate)
      - the rows above
 
 The cluster's power counts each macro at 4 mW, accessed every cycle, because
 the macros have no power model. At sweep power itself the chip's grid may
-therefore drop 1.512% (10.6 mV) per rail. For 48 clusters the sweep draws
-about 9.2 W (estimate).
+therefore drop 1.437% (10.1 mV) per rail. For 48 clusters the sweep draws
+about 9.1 W (estimate).
 
 Clocks
 ------
@@ -246,23 +243,25 @@ corner   cluster Liberty,             cluster, mean          tile Liberty,      
          clock-tree path, ``clk``     arrival at port        clock-tree path, ``clk``     arrival at port
                                       registers                                           registers
 =======  ===========================  =====================  ===========================  =====================
-slow     196.5 to 301.0 (estimate)    470.0 (estimate)       174.1 to 217.3               212.8
-typical  157.4 to 246.3 (estimate)    355.7 (estimate)       128.0 to 157.8               153.8
-fast     134.6 to 214.7 (estimate)    291.4 (estimate)       101.7 to 124.2               120.6
+slow     360.7 to 550.4 (estimate)    461.4 (estimate)       173.9 to 233.3               214.6
+typical  276.0 to 403.5 (estimate)    348.9 (estimate)       127.9 to 164.7               155.0
+fast     227.5 to 320.5 (estimate)    284.2 (estimate)       101.6 to 127.6               121.6
 =======  ===========================  =====================  ===========================  =====================
 
 The Liberty figures are the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of the hand-off views, written from the eco5
-database and from the tile's ECO database. The mean arrivals are sign-off's
-``clock_arrival`` figures of ``cluster-signoff-5`` and ``tile-signoff-6``,
-the same in every mode. For ``tck`` the cluster's Liberty gives 103.9 to
-135.9 ps at the slow corner, 80.5 to 100.6 ps at the typical and 66.3 to
-80.8 ps at the fast one, and the mean arrival is 136.1, 99.1 and 78.8 ps
-(estimates, ``cluster-signoff-5``).
+``max_clock_tree_path`` arcs of the hand-off views of ``make-signoff-3``
+(the smallest value of the first to the largest of the second over their
+tables). The mean arrivals are sign-off's ``clock_arrival`` figures of that
+run, the same in every mode. For ``tck`` the cluster's Liberty gives 102.1
+to 130.7 ps at the slow corner, 77.2 to 94.8 ps at the typical and 62.5 to
+75.0 ps at the fast one, and the mean arrival is 131.8, 95.4 and 75.1 ps
+(estimates).
 
-Note that the cluster's clock-tree path ends at the clock pins of the eight
-tiles, which the timing model treats as macros. A ``report_checks`` session on
-the hand-off views at the slow corner, without derates, read the late clock
+Note that the cluster's clock-tree path may end at the clock pins of the
+eight tiles, which the timing model treats as macros. On the eco5 views of
+the retired clock tree (``cluster-signoff-5``; not repeated on the views of
+``make-signoff-3``), a ``report_checks`` session at the slow corner, without
+derates, read the late clock
 at tile 2's clock pin at 301.0 ps, the Liberty's maximum, at tile 0's at
 200.0 ps, near its minimum, and at the port register
 ``halo_n_tx_data[5]$_DFF_P_`` at 438.0 ps. The
@@ -273,9 +272,10 @@ corner, so the mean arrival is the figure to balance to. The Liberty's setup,
 hold and clock-to-output arcs are measured from the clock pin and include the
 internal clock path.
 
-``cluster-signoff-5`` measured a port skew of 44.2 ps at the slow corner, 46.4
-ps at the typical and 49.7 ps at the fast one, against 62.5 ps, and a
-clock-pin slew of 52.5 ps at the typical corner, against 60 ps (estimates).
+``make-signoff-3`` measured a port skew in func of 15.6 ps at the slow
+corner, 11.4 ps at the typical and 10.2 ps at the fast one, against 62.5 ps
+(56.6 ps in shift against 500 ps), and a clock-pin slew of 32.9 ps at the
+typical corner, against 60 ps (estimates).
 
 Resets
 ------
@@ -419,16 +419,17 @@ Full scan uses 12 chains. Chain ``c`` runs from ``scan_in[c]`` through a top
 segment, through all eight tiles in the order 0, 1, 2, 3, 7, 6, 5, 4, with a
 ``DLLx1`` lockup latch where it enters and leaves each tile, and through a
 second top segment to ``scan_out[c]``. Chains with an odd number of flops
-invert. The definition is doc/scan_chains.rst, written from the eco5
-database, and doc/scan_chains.json holds the same in JSON for pattern tools.
+invert. The definition is doc/scan_chains.rst, written from the final
+database of ``make-signoff-3``, and doc/scan_chains.json holds the same in
+JSON for pattern tools.
 
 ======  ===============  ================  =====  =======
 chain   scan in          scan out          flops  inverts
 ======  ===============  ================  =====  =======
-0, 1    ``scan_in[c]``   ``scan_out[c]``   3,486  no
-2 - 4   ``scan_in[c]``   ``scan_out[c]``   3,485  yes
-5 - 7   ``scan_in[c]``   ``scan_out[c]``   3,477  yes
-8 - 11  ``scan_in[c]``   ``scan_out[c]``   3,476  no
+0 - 3   ``scan_in[c]``   ``scan_out[c]``   3,486  no
+4       ``scan_in[c]``   ``scan_out[c]``   3,485  yes
+5       ``scan_in[c]``   ``scan_out[c]``   3,477  yes
+6 - 11  ``scan_in[c]``   ``scan_out[c]``   3,476  no
 ======  ===============  ================  =====  =======
 
 To shift, the tester does the following:
@@ -535,11 +536,10 @@ if any step fails:
 tests/cases): the read-back on a truncated tile LEF, a truncated tile Liberty
 and a renamed netlist port, the layout and source checks on the cluster's GDS
 in the tile's place, the scan chain check on an edited definition, and the
-target on a missing view. ``make handoff`` and ``make test-handoff`` were run
-on the final databases of ``tile-signoff-6`` and eco5 with the sign-off
-outputs of ``tile-signoff-6`` and ``cluster-signoff-5``. Every read-back step
-passed, and every bad case failed as expected. ``make signoff`` does not run
-``make handoff``, and no chip-level tool has read the views.
+target on a missing view. ``make signoff`` runs both: in ``make-signoff-3``
+they ran on the final databases and sign-off outputs of that run, every
+read-back step passed (``handoff: PASS``, 66 files in the manifest), and
+every bad case failed as expected. No chip-level tool has read the views.
 
 Points for the chip's tools:
 

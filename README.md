@@ -94,8 +94,8 @@ report, a review finding or a failing test.
 | four-state reset simulation | no control output unknown | tile pass (19 outputs); cluster pass (31 outputs) on the final netlists | pass on both final netlists of `make-signoff-3` (19 and 31 control outputs) |
 | power at the sweep | - | tile 9.79 mW, cluster 190.5 mW (the eight tiles at 9.787 mW each and the macros' estimate in it) | `make-signoff-3` |
 | static IR drop | tile 0.3%, cluster 2.1% | tile 0.172% (0.095% before the M5 straps were halved), cluster 0.791% (VSS; VDD 0.531%) | `make-signoff-3` |
-| IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.172% + 0.793%) = 1.206%, pass (the tile of `tile-signoff-7` with the cluster of `cluster-signoff-5`) | own checks (`own-checks-7`) |
-| flat timing across the hierarchy (own check) | 0 | PASS in every mode at both corners: setup +14.6 ps (func, SS), hold +2.8 ps (FF), +12.5 ps (SS); chain hops (R8) met in shift; capture-mode hops set false after their trace | own checks (`own-checks-6`) |
+| IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.172% + 0.791%) = 1.204%, pass | own checks (`make-signoff-3`) |
+| flat timing across the hierarchy (own check) | 0 | **FAIL** in capture at SS: setup -1.0 ps on one reset path into a clock gate of tile 0; every other mode and corner passes (func setup +27.7 ps at SS, hold +5.8 ps at FF); chain hops (R8) met in shift; capture-mode hops set false after their trace | own checks (`make-signoff-3`) |
 | mutants caught | 26 of 30, 14 of 20 | tile 29 and 20, cluster 28 and 19 | signoff `mutants` (doc/verification.rst) |
 | coverage, lines and branches | 90% | tile 100% and 99.1%, cluster 99.8% (890 of 892) and 98.4% | signoff `coverage` |
 

@@ -10,25 +10,25 @@ flat_liberty = $(filter-out %:,$(shell $(MAKE) --no-print-directory -f $(FLOW_HO
 
 .PHONY: check-flat-timing test-flat-timing
 
-# one session for each mode and corner, the two corners of a mode side by side
+# one session for each mode and corner, FLAT_JOBS of them side by side (one thread each); each
+# session's exit code goes beside its log, and the results are read in a fixed order
+FLAT_JOBS ?= 4
 check-flat-timing:
 	rm -rf $(FLAT_WORK)/reports $(FLAT_WORK)/logs
 	mkdir -p $(FLAT_WORK)/logs
-	@status=0; \
-	slow="$(call flat_liberty,WC)"; \
-	fast="$(call flat_liberty,BC)"; \
+	@export FLAT_LIBERTY_slow="$(call flat_liberty,WC)" FLAT_LIBERTY_fast="$(call flat_liberty,BC)" \
+	  FLAT_TILE=$(FLAT_TILE) FLAT_CLUSTER=$(FLAT_CLUSTER) FLAT_WORK=$(FLAT_WORK); \
+	for mode in $(FLAT_MODES); do for corner in slow fast; do echo "$$mode $$corner"; done; done | \
+	  xargs -P $(FLAT_JOBS) -L 1 bash -c 'mode=$$0; corner=$$1; liberty=FLAT_LIBERTY_$$corner; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBERTY="$${!liberty}" \
+	      FLAT_REPORTS=$$FLAT_WORK/reports/$$mode/$$corner \
+	      $(FLAT_RUN) > $$FLAT_WORK/logs/$$mode.$$corner.log 2>&1; \
+	    echo $$? > $$FLAT_WORK/logs/$$mode.$$corner.rc' || true; \
+	status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in slow fast; do \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBERTY="$${!corner}" \
-	      FLAT_TILE=$(FLAT_TILE) FLAT_CLUSTER=$(FLAT_CLUSTER) \
-	      FLAT_REPORTS=$(FLAT_WORK)/reports/$$mode/$$corner \
-	      $(FLAT_RUN) > $(FLAT_WORK)/logs/$$mode.$$corner.log 2>&1 & \
-	    eval "job_$$corner=$$!"; \
-	  done; \
-	  for corner in slow fast; do \
-	    eval "job=\$$job_$$corner"; \
-	    wait $$job || status=1; \
 	    log=$(FLAT_WORK)/logs/$$mode.$$corner.log; \
+	    grep -qx 0 $(FLAT_WORK)/logs/$$mode.$$corner.rc 2>/dev/null || status=1; \
 	    grep '^flat_timing ' $$log || echo "flat_timing $$mode $$corner: no result, see $$log"; \
 	  done; \
 	done; \

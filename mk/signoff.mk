@@ -1,12 +1,13 @@
 # Full sign-off: both levels rebuilt to GDS with their ECO stage and views, the signoff command
 # at each level, the project's own checks on the final databases and netlists, and the hand-off
 # views. Independent steps run side by side on pinned threads: the tile's flow beside the
-# cluster's synthesis, the tile's sign-off beside the cluster's flow, and the own checks that
-# need no sign-off output beside the cluster's sign-off. Every step runs even when an earlier
-# one fails; its exit code, time and log go to $(SIGNOFF_STATUS), and the summary at the end
-# fails when any step did. `make signoff` writes each level's figures to runs/signoff.csv
-# (signoff --record), to be committed with the run's record. `make release` is the same run
-# with sign-off's release bars, which compares its figures with that file and may not record.
+# cluster's synthesis, the tile's sign-off beside the cluster's flow, the own checks that need no
+# sign-off output beside the cluster's sign-off, and then the checks that read sign-off's outputs
+# side by side. Every step runs even when an earlier one fails; its exit code, time and log go to
+# $(SIGNOFF_STATUS), and the summary at the end fails when any step did. `make signoff` writes
+# each level's figures to runs/signoff.csv (signoff --record), to be committed with the run's
+# record. `make release` is the same run with sign-off's release bars, which compares its figures
+# with that file and may not record.
 
 SIGNOFF_STATUS = build/signoff-status
 TILE_FINAL = build/tile/results/asap7/tile/eco
@@ -24,7 +25,7 @@ step = mkdir -p $(SIGNOFF_STATUS); start=$$(date +%s); \
 
 .PHONY: signoff release signoff-phase-1 signoff-phase-2 signoff-phase-3 signoff-phase-4 \
   signoff-tile-flow signoff-cluster-synth signoff-tile-run signoff-cluster-flow signoff-cluster-run \
-  signoff-checks signoff-after signoff-summary test-own-checks
+  signoff-checks signoff-flat signoff-bad-inputs signoff-after signoff-summary test-own-checks
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
@@ -33,7 +34,7 @@ signoff:
 	$(MAKE) --no-print-directory -j 2 signoff-tile-flow signoff-cluster-synth
 	$(MAKE) --no-print-directory -j 2 signoff-tile-run signoff-cluster-flow
 	$(MAKE) --no-print-directory -j 2 signoff-cluster-run signoff-checks
-	$(MAKE) --no-print-directory signoff-after
+	$(MAKE) --no-print-directory -j 3 signoff-flat signoff-bad-inputs signoff-after
 	$(MAKE) --no-print-directory signoff-summary
 
 release:
@@ -82,12 +83,18 @@ signoff-checks:
 	$(call step,tile-cells,$(SUBMAKE) report-cells-tile)
 	$(call step,cluster-cells,$(SUBMAKE) report-cells-cluster)
 
-# checks that read sign-off's outputs, and the hand-off views
-signoff-after:
+# checks that read sign-off's outputs, and the hand-off views, in three lines side by side: the
+# flat timing (four single-thread sessions at a time), the own checks on their bad inputs (one
+# thread), and the rest (make-signoff-3 ran them one after another: 47 min)
+signoff-flat:
 	$(call step,flat-timing,$(SUBMAKE) check-flat-timing)
+
+signoff-bad-inputs:
+	$(call step,bad-inputs,$(SUBMAKE) test-own-checks)
+
+signoff-after:
 	$(call step,ir-margin,$(PYTHON) scripts/check_ir_margin.py)
 	$(call step,tile-reg2reg,$(SUBMAKE) report-reg2reg-tile)
-	$(call step,bad-inputs,$(SUBMAKE) test-own-checks)
 	$(call step,handoff,$(SUBMAKE) handoff)
 
 signoff-summary:

@@ -49,7 +49,7 @@ dict for {c chain} $traced {
   lappend chain_entries [join $lines \n]
 }
 
-set generator "scripts/scan_chain_json.tcl (make scan-chain-json) from [file tail $odb_file] and the scan chain lists of the cluster and the tile; edits by hand are lost"
+set generator "scripts/scan_chain_json.tcl (make scan-chain-json) from a database of the cluster (placed or final, which give the same file) and the scan chain lists of the cluster and the tile; edits by hand are lost"
 set shift [members [list clock [quoted clk] period_ns 10 scan_enable [quoted scan_en] scan_enable_shift_value 1 \
   test_mode_instruction [quoted TEST_MODE] test_mode_code [quoted 0100] test_mode_value 1 \
   clock_edges_after_update_dr 3]]

@@ -114,8 +114,14 @@ $(FINAL)/katla_tile_insertion.tcl: $(VIEWS) scripts/check_port_clocks.tcl
 	  echo "set ::tile_insertion($(corner)) $$mean" >> $@.tmp;)
 	mv $@.tmp $@
 
+# Slew limit (ps) that the view puts on each data input. The view's constraints hold for a sharp
+# edge; at 120 ps the first cell behind a pin is up to about 25 ps slower than the view says
+# (0.24 ps for each ps of input slew, read on the tile's reset input in make-signoff-3: flat timing
+# against the views). The level above repairs to the limit, sign-off judges it, and the flat
+# timing check reads what remains.
+VIEW_INPUT_MAX_TRANSITION ?= 120
 $(FINAL)/katla_tile_%.lib: $(FINAL)/6_final.odb scripts/views.tcl constraints/tile/views.sdc
-	VIEW_RESULTS=$(FINAL) VIEW_NAME=katla_tile VIEW_CORNER=$* VIEW_SDC=constraints/tile/views.sdc \
+	VIEW_RESULTS=$(FINAL) VIEW_NAME=katla_tile VIEW_CORNER=$* VIEW_INPUT_MAX_TRANSITION=$(VIEW_INPUT_MAX_TRANSITION) VIEW_SDC=constraints/tile/views.sdc \
 	  VIEW_LIBERTY="$(call corner_libs,$(LIBERTY_$*))" \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  openroad -no_splash -no_init -threads 1 -exit scripts/views.tcl

@@ -549,6 +549,13 @@ Points for the chip's tools:
   above added. The constraints as sign-off resolved them are in its timing
   folders (effective.sdc for each mode and corner), which are not handed off.
 * The Liberty views list ``VDD`` and ``VSS`` as input pins without arcs.
+* Each data input of both Liberty views carries ``max_transition`` 120 ps
+  (the clock inputs do not). The views' setup and hold arcs are single values
+  for a sharp edge, so a slower edge at a pin makes the level inside slower
+  than its view says; at 164 ps on the tile's reset input, flat timing read
+  62 ps less setup slack than the views in ``make-signoff-3``. The chip's
+  repairs should keep every input of the cluster under the limit, as the
+  cluster's flow does for the tiles' inputs.
 * ASAP7 has one set of extraction rules, so the three SPEF files of a level
   are the same file.
 * The platform has no layout of ``fakeram_256x64``, so its cell in the

@@ -450,3 +450,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - tile 0; cluster 0 after 10 rounds and after the ECO stage; sign-off drc, lvs and routing pass
      - tile 4,078.3; cluster 4,452.3
+   * - ``view-limit-1``
+     - cluster on ``make-signoff-3``'s tile, views with a 120 ps input slew limit
+     - the flat capture miss read three ways (tile alone +36.1, views +61.0, flat -1.0 ps on one reset path; the view's constraints are single values for a sharp edge, the pin had 164 ps); trial of the limit to global routing
+     - cluster +25.5 (global route)
+     - cluster 0
+     - cluster +15.0 (global route)
+     - 0
+     - -
+     - -

@@ -538,6 +538,14 @@ period. The tile's ``scan_out`` leaves a lockup latch that opens on the
 falling edge, about 5.1 ns into a 10 ns shift period, so a 50% output budget
 would leave no margin.
 
+The tile's timing views hold single-value setup and hold constraints, found
+for a sharp edge at each input, and give each data input a slew limit of 120
+ps, which the cluster's repairs and sign-off keep. At the limit the first
+cell behind a pin is about 25 ps slower than the view says; the flat timing
+check over both netlists reads the rest. In capture, the tiles' reset inputs
+reach every clock gate's enable in one cycle (the reset stage is bypassed),
+which makes that path the tightest of the tiles' inputs.
+
 Test
 ----
 

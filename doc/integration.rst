@@ -16,6 +16,14 @@ distribution): a spine drives each tile's clock pin, and the top's registers
 hang on eight band taps balanced to the tiles. The figures below are those of
 ``make-signoff-3`` unless a row names another run.
 
+The scripts changed after that run (the views' input slew limit below, and
+the designed clock nets' names). Their first run, ``make-signoff-4``, signed
+off the tile with the same figures but not the cluster: setup -10.5 ps at SS
+on two configuration-unit paths, and 2 tile inputs over the new limit. Views
+built from the current commit are therefore not signed off; the figures of
+this document stay those of ``make-signoff-3`` until a run signs the cluster
+off again.
+
 Figures that involve the macros rest on the platform's ``fakeram_256x64``
 views, which have a typical corner only and no power model, and are marked
 *(estimate)*. Every timing figure of the cluster level is such a figure,

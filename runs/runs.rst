@@ -459,3 +459,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - -
      - -
+   * - ``make-signoff-4``
+     - tile and cluster, RTL at freeze
+     - fourth ``make signoff`` from a clean checkout (views with a 120 ps input slew limit, clock nets renamed): tile SIGNOFF PASS (unchanged figures); cluster routed clean in 7 rounds (65.7 min), one ECO stage (8 buffers, 2 cells; its route 52.8 min); cluster SIGNOFF FAIL on slack and electrical; own checks pass but flat timing (-10.5 ps, as sign-off)
+     - cluster +25.5 (global route), -14.2 routed (flow), -10.5 (sign-off)
+     - cluster -12.0 (sign-off)
+     - cluster +15.0 (global route), +6.6 routed (flow), +6.7 (sign-off)
+     - 0
+     - tile 0; cluster 0 after 7 rounds and after the ECO stage; sign-off drc, lvs and routing pass
+     - tile 4,078.3; cluster 4,535.7

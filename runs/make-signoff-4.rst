@@ -169,8 +169,13 @@ Both misses read the same in the flow's own SPEF of the final database (the
 two pins at 127.3 and 121.4 ps), and the slew misses stood at the same values
 on the database before the ECO stage: its design repair at 5% under the limit
 (114 ps) left both nets, each driven by a long-wire buffer of the global-route
-repair (``wire11895``, ``wire11894``). Why repair_design did not buffer them
-was not examined. The setup path runs from ``u_cfg/tile_q[2]`` through nine
+repair (``wire11895``, ``wire11894``). A session afterwards on that database
+with its SPEF and the flow's SDC (one thread) shows why: OpenSTA reports both
+pins over the limit (-7.3 and -1.4 ps), but ``repair_design -slew_margin 5``
+warns ``EST-0027 no estimated parasitics. Using wire load models``, finds 8
+slew violations and leaves both pins as they were. On a database whose wires
+come from SPEF, the stage's design repair judges the nets without their
+routed wires, so it cannot repair a slew that the wires make. The setup path runs from ``u_cfg/tile_q[2]`` through nine
 long-wire buffers (about 700 ps) across the configuration unit to
 ``u_cfg/beat_q[61]``; the ECO stage's edits read +35.5 ps before its route,
 and the route of the whole die gave -10.5 ps. It is the path whose cells the

@@ -473,9 +473,12 @@ released, ``clk`` running). A run is started and read as follows:
    bits ``3 + 9m`` to ``10 + 9m`` its first failing address, where macro
    ``m = 2t + b`` is bank ``b`` of tile ``t``.
 
-The status is copied on the first rising edge of the synchronized done after
-an MBIST_START, and ``trst_n``, Test-Logic-Reset and every Update-IR of
-MBIST_START clear it. While BIST runs, the fabric answers every packet except
+The status is copied when the synchronized done rises after an MBIST_START
+and shown two falling ``tck`` edges later, unless ``rst_n`` cleared the
+results first, in which case it stays empty. ``rst_n`` does not change a shown
+status. ``trst_n``, Test-Logic-Reset and every Update-IR of MBIST_START clear
+it. Instructions take effect on the falling edge of ``tck`` in Update-IR, as
+IEEE 1149.1 has it. While BIST runs, the fabric answers every packet except
 STATUS with BUSY.
 
 Hand-off files

@@ -63,7 +63,8 @@ bits     field    use
 6:4      tile     tile ``t``
 7        all      every tile (LOAD, the write packets)
 15:8     address  first word address (LOAD, READ); word index (UPROG);
-                  element (COEF: bits 9:8, all elements: bit 10)
+                  element (COEF: bit 9 ``i``, bit 8 ``j``, all
+                  elements: bit 10)
 31:16    count    payload beats (LOAD, READ); steps (RUN)
 127:32   value    packet-specific
 =======  =======  =====================================================
@@ -82,11 +83,12 @@ code   packet         action                                                 ans
                       word ``address + 2j + 1`` in bits 127:64, addresses
                       modulo 256
 6      READ           ``count`` beats from the current bank of one tile, in   DATA
-                      the LOAD layout (``all`` set: ERROR)
+                      the LOAD layout (``all`` set: ERROR when idle)
 7      RUN            run ``count`` steps                                    DONE at end
 8      ABORT          end a run at once                                      ACK
 9      STATUS         report state                                           STATUS
-other                 nothing                                                ERROR
+other                 nothing                                                ERROR when
+                                                                             idle
 =====  =============  =====================================================  ===========
 
 Answer header:
@@ -96,7 +98,9 @@ bits     field
 =======  ============================================================
 3:0      answer: 1 ACK, 2 DONE, 3 BUSY, 4 ERROR, 5 DATA, 6 STATUS
 7:4      opcode of the packet answered
-31:16    DATA: payload beats; DONE and STATUS: steps completed
+31:16    DATA: payload beats; DONE and STATUS: steps completed by the
+         run in progress, or by the last run when none is active (0
+         after reset; a RUN with ``count`` 0 leaves it unchanged)
 32       STATUS: run active
 33       STATUS: BIST active
 34       STATUS: waiting for south rows
@@ -112,20 +116,26 @@ Requests that meet
 
 Packet during a run
   While a run is active, ABORT and STATUS are carried out, and every other
-  packet, RUN included, is answered BUSY and has no effect. A LOAD's payload
-  beats are accepted and discarded. The host reads back only after the done
-  answer. ``fab_rx_ready`` stays high for this, so an ABORT is never blocked
-  behind a packet that waits for the run.
+  packet (RUN, unknown opcodes and READ with ``all`` included) is answered
+  BUSY and has no effect. A LOAD's payload beats are accepted and discarded.
+  The host reads back only after the done answer. ``fab_rx_ready`` is low
+  from the edge at which a packet is taken until its answer has been sent,
+  about 2 cycles a packet when the host takes answers at once, and never
+  waits for the run, so an ABORT is never blocked behind another packet.
 
 Abort
-  ABORT stops the sequencer at the next edge. No further read, write-back or
-  halo transmission of the run takes place, the halo receivers and
+  ABORT stops the sequencer at the next edge. No further read or write-back
+  of the run takes place, halo beats of the run leave the halo ports up to
+  the fifth edge after the edge at which the ABORT is taken and never later,
+  the halo receivers and
   transmitters of every tile are cleared, and the run gets no done answer. The
   grid contents of both banks are then undefined until loaded again. ABORT
   when idle only answers ACK.
 
 Packet during BIST
-  Every packet except STATUS is answered BUSY, ABORT included.
+  Every packet except STATUS (ABORT, unknown opcodes and READ with ``all``
+  included) is answered BUSY. A LOAD's payload beats are accepted and
+  discarded.
 
 Load, write and read-back when idle
   Packets are carried out in order, one at a time. LOAD accepts a payload beat
@@ -141,7 +151,10 @@ Answers that meet
   ``fab_rx_ready`` is low.
 
 BIST start during a run
-  The BIST starts and the run is aborted without a done answer.
+  The BIST starts and the run is aborted without a done answer. A LOAD whose
+  payload meets the start still takes its beats and answers BUSY, and its
+  writes are lost. A READ under way gets its whole DATA answer, with
+  undefined values.
 
 Halo row against a reset
   A receiver drops a partial row when a ``first`` beat arrives, and every beat
@@ -229,15 +242,24 @@ south  ``halo_s_*``                        as ``halo_n_*``
 The control word is sampled at the same edge as ``in_data`` and refers to the
 word sampled with it. During a column pair the slots follow each other in
 consecutive cycles from ``ctl_start``. ``in_valid`` is high whenever
-``in_data`` holds a word: in slots 0 to 3 unless the slot takes a halo row,
-and with every re-read and configuration word. A word with ``ctl_tx_s`` or
-``ctl_tx_n`` comes in slot 3 or 4 and never enters the windows. In slot 3 of
-the first four pairs of strip 15 the windows take row 32 from the north
-receiver (``ctl_halo_n``) while ``in_data`` carries a row-31 word for the
-north transmitter (``ctl_tx_n`` and ``in_valid``). After ``ctl_abort`` the next ``ctl_start`` comes at the fifth edge or
-later, as the sequencer drives it. Result words leave
-exactly 15 cycles after the word of the same row, at ``T+16`` and ``T+17``
-for the pair whose slot 0 was sampled at ``T``.
+``in_data`` holds a word: in slots 0 to 3 of a pair unless the slot takes a
+halo row, and with every re-read and configuration word. A word with
+``ctl_tx_s`` or ``ctl_tx_n`` comes in slot 3 or 4 and never enters the
+windows. A lead period (see the specification's Sequencer) is a pair with
+words in slots 1 and 2 only, whose results are not written back. The tile
+takes the west operand of pair ``p`` from the pair started 5 cycles earlier
+and the east operand from the pair started 5 cycles later, so these must be
+pairs ``p - 1`` and ``p + 1`` of the same strip (except at pairs 0 and 7). In
+slot 3 of the first four pairs of strip 15 the windows take row 32 from the
+north receiver (``ctl_halo_n``) while ``in_data`` carries a row-31 word for
+the north transmitter (``ctl_tx_n`` and ``in_valid``). After ``ctl_abort`` the
+next ``ctl_start`` comes at the fifth edge or later, as the sequencer drives
+it. When ``ctl_abort`` is sampled at edge ``E``, ``out_valid`` and the halo
+transmit valids are low from edge ``E+1``. A release, an abort or a
+configuration word of a fixed edge sampled at edge ``E`` changes
+``stat_halo_s_ready`` or ``stat_halo_n_ready`` at edge ``E+1``. Result words
+leave exactly 15 cycles after the word of the same row, at ``T+16`` and
+``T+17`` for the pair whose slot 0 was sampled at ``T``.
 
 Configuration words (``in_valid`` and ``ctl_cfg`` high, never during a run):
 

@@ -122,7 +122,11 @@ element    west operand                         east operand
 =========  ===================================  ===================================
 
 Element ``(i, 1)`` therefore waits for the next column pair, and the east
-operand is multiplied and added last.
+operand is multiplied and added last. The tile takes these operands from the
+pairs that it receives one period before and one period after pair ``p``, so
+the sequencer must send pair ``p - 1`` of the same strip exactly 5 cycles
+before pair ``p`` and pair ``p + 1`` exactly 5 cycles after it (see the lead
+periods under Sequencer).
 
 Window
 ~~~~~~
@@ -339,8 +343,10 @@ step                       665
 Eight tiles retire 4 updates per 5 cycles each, 6.4 updates per cycle while
 pairs run. A step delivers ``8 * 512 = 4096`` updates in 665 cycles, 6.16
 updates per cycle, against the required 6.0, which allows 42 overhead cycles a
-step (``6.4 * 640 / 6.0 = 682.7``). The 25 overhead cycles leave 17 cycles for
-neighbour skew. A run adds its start latency (up to 5 cycles) and the final
+step (``6.4 * 640 / 6.0 = 682.7``). Waits last whole pair periods, so a
+neighbour that is 1 to 5 cycles late costs 5 more cycles a step and one that
+is 16 to 20 cycles late costs 20 (685 cycles, 5.98 updates per cycle). The
+rate is therefore met with neighbours up to 15 cycles apart. A run adds its start latency (up to 5 cycles) and the final
 write-back (24 cycles) once. Over a run of four steps the expected figure is
 ``16384 / 2689 = 6.09``; the cluster bench measures it as
 ``FIGURE updates_per_cycle`` from the edge at which the run packet is accepted
@@ -396,7 +402,33 @@ words      strip   fields
 A wait lasts whole pair periods: the sequencer checks the ready flags at the
 slot-4 edge of each idle period and starts the word's first pair at the next
 slot-0 edge when they are all set. A tile whose edge is fixed reports its
-receiver as always ready. After the last word, the sequencer idles four pair
+receiver as always ready.
+
+A word with ``north_halo`` and reread 2 is also held, like a wait, until 16
+cycles have passed since the last row-31 re-read request. This keeps the
+north transmitters from overrunning (see Halo units). The standard program is
+never held by this rule, because word 28 is its only such word.
+
+Pairs 3 and 4 of a strip meet across two words. The sequencer inserts a lead
+period, one pair period long, where they would not follow each other
+directly:
+
+=========  ====================================================================
+lead       when
+=========  ====================================================================
+pair 4     after the last pair of an even word, unless the next word follows
+           at once: the even word is not the step's last, and the next word
+           names the same strip and is not held by a wait
+pair 3     before the first pair of an odd word that follows a lead period
+           (after its wait, if it has one)
+=========  ====================================================================
+
+A lead period starts a pair in the tiles with the lead pair's number and
+reads its centre rows in slots 1 and 2 of the named strip. It reads no halo
+row, sends nothing, releases nothing and writes nothing back. The tiles
+compute a result for it, which is dropped. The standard program needs no lead
+period. A lead period lengthens the step by 5 cycles, and one before the
+drain moves the drain later. After the last word, the sequencer idles four pair
 periods (the drain), flips the current-bank bit and counts the step. When the
 count reaches the run's step count the run ends with a done answer, after the
 last write-back has been written.
@@ -419,10 +451,18 @@ every column.
 The transmitter buffers up to 6 words and sends each word as four beats:
 point ``2q`` high half, low half, then point ``2q + 1`` high half and low
 half. The first beat of word 0 carries ``first``. The north transmitter sends
-row 31, the south one row 0. An abort or reset empties the buffer. The buffer
-depth follows from the row 31 timing: words arrive at ``S+7 + 5q`` and
+row 31, the south one row 0. An abort or reset empties the buffer.
+
+The north buffer depth follows from the row 31 timing of one word with
+reread 2 that starts with an empty buffer: words arrive at ``S+7 + 5q`` and
 ``S+8 + 5q`` for ``q`` from 0 to 3, and word ``n`` leaves during
-``S+9 + 4n`` to ``S+12 + 4n``, so at most 5 words are held.
+``S+9 + 4n`` to ``S+12 + 4n``, so at most 5 words are held. The buffer is
+empty at ``S+41``, 21 cycles after the word's last re-read request at
+``S+19``. The sequencer's 16-cycle hold puts the next such word's first read
+at ``S+36`` or later and its first word into the buffer at ``S+43`` or later,
+so every such word starts with an empty buffer. The south transmitter takes
+at most one word every 5 cycles and sends one every 4, so it never holds more
+than 2.
 
 Resets
 ------
@@ -436,10 +476,12 @@ Resets
   the first stage and rises only after the last stage that resets
   ``katla_cfg`` has released. A reset aborts any run or BIST, empties the
   packet parser and the answer path, clears the current-bank bit, the halo
-  units, the MBIST results, the test-mode synchronizer's consumers and all
-  control state, and loads the standard microprogram, zero coefficients, zero
-  boundary values and linked edges. Windows, halo buffers, pipeline data
-  registers and the macros keep their contents, which no valid flag exposes.
+  units, the MBIST results on the ``clk`` side, the test-mode synchronizer's
+  consumers and all control state, and loads the standard microprogram, zero
+  coefficients, zero boundary values and linked edges. Windows, halo buffers,
+  pipeline data registers and the macros keep their contents, which no valid
+  flag exposes. MBIST_STATUS in the TAP is not reset by ``rst_n`` (see Memory
+  BIST for a reset during the copy).
   ``rst_n`` must be held low for at least 4 rising edges of ``clk`` with
   ``clk`` running.
 
@@ -469,8 +511,10 @@ MBIST start        tck > clk  level, two-stage synchronizer; BIST starts on a
                               history is loaded without starting
 test mode          tck > clk  level, two-stage synchronizer, static in scan
 MBIST done         clk > tck  level, two-stage synchronizer
-MBIST results      clk > tck  held data, copied on the rising edge of the
-                              synchronized done
+MBIST results      clk > tck  held data, copied on the falling ``tck`` edge
+                              at which the synchronized done is first high,
+                              and kept only if it is still high at the next
+                              two falling edges
 =================  =========  ================================================
 
 Clocks and modes
@@ -587,17 +631,33 @@ M5       up          r D
 The algorithm runs twice, first with the solid background ``D = 0`` and then
 with the checkerboard ``D = 0x5555...5`` at even addresses and ``0xAAAA...A``
 at odd ones. Every operation takes one cycle, so a run takes 5120 operation
-cycles and ends a few cycles later, when the last read has been compared.
-Each macro has a sticky fail flag and the address of its first failing read,
-in the order of the run. Done, the fail flags and the addresses hold until the
-next start or ``rst_n``. A BIST start during a run aborts the run without a
-done answer, and the grid contents are lost.
+cycles. BIST starts at the third or fourth ``clk`` edge after the start level
+rises (two synchronizer stages and the edge detection) and is then active for
+5,127 cycles (STATUS bit 33): 5,120 operation cycles and 7 to compare the
+last read. Done rises as it ends. Each macro has a sticky fail flag and the
+address of its first failing read, in the order of the run. Done, the fail
+flags and the addresses hold until the next start or ``rst_n``. A BIST start
+during a run aborts the run without a done answer, and the grid contents are
+lost.
+
+The TAP copies the results into MBIST_STATUS on the falling ``tck`` edge at
+which the synchronized done is first seen high, and shows the copy only when
+the synchronized done is still high at the next two falling edges. Until then
+MBIST_STATUS reads all zero. When ``rst_n`` or a new start clears the results
+before the copy, the synchronizer is low by the second of those edges and the
+copy is dropped, so MBIST_STATUS never shows results other than those of the
+BIST that ran. ``rst_n`` does not change MBIST_STATUS after that. In every
+case MBIST_STATUS reads either no result (every bit 0) or that BIST's own
+result.
 
 TAP
 ~~~
 
 An IEEE 1149.1 controller with a 4-bit instruction register. The captured
-instruction is ``0001``. There is no boundary scan.
+instruction is ``0001``. There is no boundary scan. The instruction
+register, the MBIST start level, the test-mode register and the MBIST status
+change on the falling edge of ``tck`` in Update-IR, Update-DR or
+Test-Logic-Reset, and hold while ``tck`` stops low.
 
 ============  =====  ======  ==========================================================
 instruction   code   length  data register
@@ -609,10 +669,11 @@ MBIST_START   0010   1       bypass register; the MBIST start level is high whil
                              its Update-IR clears the MBIST status
 MBIST_STATUS  0011   146     bit 0 done, bit 1 any fail, bit ``2 + 9m`` fail of
                              macro ``m``, bits ``3 + 9m`` to ``10 + 9m`` its first
-                             failing address; copied from the ``clk`` side on the
-                             first rising edge of the synchronized done after an
-                             MBIST_START, and cleared by ``trst_n``, in
-                             Test-Logic-Reset and at every Update-IR of MBIST_START
+                             failing address (0 for a macro that did not fail);
+                             copied from the ``clk`` side when the synchronized
+                             done rises after an MBIST_START (see Memory BIST),
+                             and cleared by ``trst_n``, in Test-Logic-Reset and
+                             at every Update-IR of MBIST_START
 TEST_MODE     0100   1       test-mode register, captured at Capture-DR and written
                              at Update-DR; cleared by ``trst_n`` and in
                              Test-Logic-Reset

@@ -4,6 +4,7 @@ module katla_bank (
 
   input  logic             kill,
   input  logic             read_valid,
+  input  logic             read_discard,
   input  logic [7:0]       read_address,
   input  logic             read_bank,
   input  logic             write_valid,
@@ -233,15 +234,16 @@ module katla_bank (
     end
   end
 
+  // the checks look back over the whole offset, which costs simulation time only
+  // verilator lint_off TICKCOUNT
+
   // an abort leaves words in the tile that no longer have a write-back, so the
-  // result check pauses until they have left
+  // result check pauses until they have left; a lead period's results are dropped
   result_matches_write_back : assert property (
     @(posedge clk) disable iff (!rst_n || kill || flush_count != 5'd0)
-    out_valid == write_valid
+    out_valid == (write_valid || $past(read_discard, WRITE_BACK_OFFSET - 1))
   );
 
-  // the check looks back over the whole offset, which costs simulation time only
-  // verilator lint_off TICKCOUNT
   write_back_offset : assert property (
     @(posedge clk) disable iff (!rst_n || kill)
     !write_q || bist_active || ($past(read_valid, WRITE_BACK_OFFSET) && $past(read_address, WRITE_BACK_OFFSET) == write_address_q && $past(read_bank, WRITE_BACK_OFFSET) != write_bank_q)

@@ -59,6 +59,7 @@ module katla_cluster (
 
   logic              kill;
   logic              read_valid;
+  logic              read_discard;
   logic [7:0]        read_address;
   logic              read_bank;
   logic              write_valid;
@@ -258,6 +259,7 @@ module katla_cluster (
     .halo_n_ready  (tile_halo_n_ready),
     .kill          (kill),
     .read_valid    (read_valid),
+    .read_discard  (read_discard),
     .read_address  (read_address),
     .read_bank     (read_bank),
     .write_valid   (write_valid),
@@ -281,6 +283,7 @@ module katla_cluster (
       .rst_n            (reset_stage2_n),
       .kill             (kill),
       .read_valid       (read_valid),
+      .read_discard     (read_discard),
       .read_address     (read_address),
       .read_bank        (read_bank),
       .write_valid      (write_valid),

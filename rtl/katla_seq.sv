@@ -23,6 +23,7 @@ module katla_seq (
 
   output logic        kill,
   output logic        read_valid,
+  output logic        read_discard,
   output logic [7:0]  read_address,
   output logic        read_bank,
   output logic        write_valid,
@@ -43,9 +44,14 @@ module katla_seq (
   localparam logic [1:0] PHASE_PAIR = 2'd0;
   localparam logic [1:0] PHASE_WAIT = 2'd1;
   localparam logic [1:0] PHASE_DRAIN = 2'd2;
+  localparam logic [1:0] PHASE_LEAD = 2'd3;
 
   localparam int WRITE_STAGES = 20;
   localparam int CONTROL_STAGES = 4;
+
+  // a word that re-reads row 31 starts at least this many edges after the last re-read, when
+  // every north transmitter has sent the earlier words
+  localparam int NORTH_TX_CLEAR = 16;
 
   // microprogram word fields
   localparam int F_SOUTH_HALO = 4;
@@ -100,6 +106,7 @@ module katla_seq (
   logic [15:0] steps_q;
   logic [15:0] target_q;
   logic        bank_q;
+  logic [4:0]  north_tx_count_q;
 
   logic        active_next;
   logic [1:0]  phase_next;
@@ -117,6 +124,11 @@ module katla_seq (
   logic        word_end;
   logic        last_word;
   logic        step_end;
+  logic        lead_end;
+  logic        lead_out;
+  logic        north_tx_busy;
+  logic        entered_north_tx;
+  logic        current_north_tx;
   logic [15:0] steps_incremented;
   logic        run_end;
   logic        enter_word;
@@ -130,6 +142,7 @@ module katla_seq (
   logic        request_write_back;
   logic [10:0] request_control;
   logic        in_pair;
+  logic        in_lead;
   logic [2:0]  pair_index;
   logic [3:0]  strip;
   logic        south_halo;
@@ -138,6 +151,7 @@ module katla_seq (
   logic        tx_north;
 
   logic        read_write_back;
+  logic        read_lead;
   logic [10:0] read_control;
   logic [CONTROL_STAGES-1:0][10:0] control_delay;
   logic        write_valid_delay [0:WRITE_STAGES-1];
@@ -182,16 +196,33 @@ module katla_seq (
   assign north_ready = &halo_n_ready;
   assign kill = active_q && (abort_request || bist_active);
 
-  assign period_end = slot_q == 3'd4;
+  assign north_tx_busy = north_tx_count_q != 5'd0;
+
+  // a period ends only while the run is active, so that a kill in the last slot of a word or of
+  // the drain is not followed by the next word
+  assign period_end = active_q && slot_q == 3'd4;
   assign word_end = period_end && phase_q == PHASE_PAIR && pair_q == 2'd3;
+  assign lead_end = period_end && phase_q == PHASE_LEAD;
   assign last_word = uword_q[F_LAST] || word_q == 5'd31;
   assign step_end = period_end && phase_q == PHASE_DRAIN && drain_q == 2'd3;
   assign steps_incremented = steps_q + 16'd1;
   assign run_end = step_end && steps_incremented == target_q;
-  assign enter_word = (!active_q && run_start) || (word_end && !last_word) || (step_end && !run_end);
   assign entered_word = uword_following_q;
-  assign entered_blocked = (entered_word[F_WAIT_SOUTH] && !south_ready) || (entered_word[F_WAIT_NORTH] && !north_ready);
-  assign current_blocked = (uword_q[F_WAIT_SOUTH] && !south_ready) || (uword_q[F_WAIT_NORTH] && !north_ready);
+  assign entered_north_tx = entered_word[F_NORTH_HALO] && entered_word[7:6] == 2'd2;
+  assign current_north_tx = uword_q[F_NORTH_HALO] && uword_q[7:6] == 2'd2;
+  assign entered_blocked = (entered_word[F_WAIT_SOUTH] && !south_ready) || (entered_word[F_WAIT_NORTH] && !north_ready)
+                        || (entered_north_tx && north_tx_busy);
+  assign current_blocked = (uword_q[F_WAIT_SOUTH] && !south_ready) || (uword_q[F_WAIT_NORTH] && !north_ready)
+                        || (current_north_tx && north_tx_busy);
+
+  // The tiles take the east operand of pair 3 from pair 4 five cycles later, and the west operand
+  // of pair 4 from pair 3 five cycles earlier. When pair 4 of the strip does not follow pair 3
+  // directly, a lead period reads the missing neighbour pair: pair 4 after an even word, pair 3
+  // before the odd word that comes after it.
+  assign lead_out = word_end && !word_q[0]
+                 && (last_word || entered_word[3:0] != uword_q[3:0] || entered_blocked);
+  assign enter_word = (!active_q && run_start) || (word_end && !last_word && !lead_out)
+                   || (lead_end && !word_q[0] && !last_word) || (step_end && !run_end);
 
   always_comb begin
     active_next = active_q;
@@ -215,9 +246,15 @@ module katla_seq (
         pair_next = pair_q + 2'd1;
       end
       if (phase_q == PHASE_WAIT && !current_blocked) begin
+        phase_next = word_q[0] ? PHASE_LEAD : PHASE_PAIR;
+      end
+      if (phase_q == PHASE_LEAD && word_q[0]) begin
         phase_next = PHASE_PAIR;
       end
-      if (word_end && last_word) begin
+      if (lead_out) begin
+        phase_next = PHASE_LEAD;
+      end
+      if ((word_end && last_word && !lead_out) || (lead_end && !word_q[0] && last_word)) begin
         phase_next = PHASE_DRAIN;
         drain_next = 2'd0;
       end
@@ -234,7 +271,7 @@ module katla_seq (
     end
     if (enter_word) begin
       active_next = 1'b1;
-      phase_next = entered_blocked ? PHASE_WAIT : PHASE_PAIR;
+      phase_next = entered_blocked ? PHASE_WAIT : (lead_end ? PHASE_LEAD : PHASE_PAIR);
       slot_next = 3'd0;
       pair_next = 2'd0;
       word_next = following_q;
@@ -256,6 +293,7 @@ module katla_seq (
       uword_q <= '0;
       steps_q <= '0;
       bank_q <= 1'b0;
+      north_tx_count_q <= '0;
       run_done <= 1'b0;
     end else begin
       active_q <= active_next;
@@ -267,6 +305,7 @@ module katla_seq (
       uword_q <= uword_next;
       steps_q <= steps_next;
       bank_q <= bank_next;
+      north_tx_count_q <= request_control[7] ? 5'(NORTH_TX_CLEAR) : north_tx_count_q - 5'(north_tx_busy);
       run_done <= active_q && run_end && !kill;
     end
   end
@@ -279,7 +318,8 @@ module katla_seq (
 
   // request for the next slot
   assign in_pair = active_next && phase_next == PHASE_PAIR;
-  assign pair_index = {word_next[0], pair_next};
+  assign in_lead = active_next && phase_next == PHASE_LEAD;
+  assign pair_index = in_lead ? (word_next[0] ? 3'd3 : 3'd4) : {word_next[0], pair_next};
   assign strip = uword_next[3:0];
   assign south_halo = uword_next[F_SOUTH_HALO];
   assign north_halo = uword_next[F_NORTH_HALO];
@@ -323,7 +363,16 @@ module katla_seq (
       end
     endcase
     request_control[3:1] = pair_index;
-    if (!in_pair) begin
+
+    // a lead period starts a pair in the tiles and reads only its centre rows, with no halo
+    // row, transmission, release or write-back
+    if (in_lead) begin
+      request_valid = slot_next == 3'd1 || slot_next == 3'd2;
+      request_write_back = 1'b0;
+      request_control[10:4] = '0;
+    end
+
+    if (!in_pair && !in_lead) begin
       request_valid = 1'b0;
       request_write_back = 1'b0;
       request_control = '0;
@@ -335,13 +384,18 @@ module katla_seq (
     if (!rst_n || kill) begin
       read_valid <= 1'b0;
       read_write_back <= 1'b0;
+      read_lead <= 1'b0;
       read_control <= '0;
     end else begin
       read_valid <= request_valid;
       read_write_back <= request_write_back;
+      read_lead <= in_lead;
       read_control <= request_control;
     end
   end
+
+  // the tiles return a result for a lead period's reads, which is not written back
+  assign read_discard = read_valid && read_lead;
 
   always_ff @(posedge clk) begin
     read_address <= request_address;

@@ -43,12 +43,12 @@ module katla_tap (
   tap_state_t             state_q;
   tap_state_t             state_next;
   logic [3:0]             ir_q;
-  logic [3:0]             ir_next;
   logic [3:0]             ir_shift_q;
   logic [STATUS_BITS-1:0] dr_shift_q;
   logic [STATUS_BITS-1:0] status_q;
   logic [STATUS_BITS-1:0] status_sample;
   logic                   status_armed_q;
+  logic [1:0]             status_pending_q;
   logic                   done_previous_q;
 
   logic                   select_idcode;
@@ -87,30 +87,28 @@ module katla_tap (
   end
 
   // instruction register
-  always_comb begin
-    ir_next = ir_q;
-    if (state_q == TEST_LOGIC_RESET) begin
-      ir_next = IR_IDCODE;
-    end else if (state_q == UPDATE_IR) begin
-      ir_next = ir_shift_q;
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir_shift_q <= '0;
+    end else if (state_q == CAPTURE_IR) begin
+      ir_shift_q <= 4'b0001;
+    end else if (state_q == SHIFT_IR) begin
+      ir_shift_q <= {tdi, ir_shift_q[3:1]};
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Update-IR takes effect on the falling edge, as IEEE 1149.1 has it, so that it holds while
+  // tck stops low. The start level leaves tck from a register of its own, never from a decode.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_q <= IR_IDCODE;
-      ir_shift_q <= '0;
       mbist_start <= 1'b0;
-    end else begin
-      ir_q <= ir_next;
-      // the start level leaves tck from a register of its own, never from a decode,
-      // and follows the instruction register in the same cycle
-      mbist_start <= ir_next == IR_MBIST_START;
-      if (state_q == CAPTURE_IR) begin
-        ir_shift_q <= 4'b0001;
-      end else if (state_q == SHIFT_IR) begin
-        ir_shift_q <= {tdi, ir_shift_q[3:1]};
-      end
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      ir_q <= IR_IDCODE;
+      mbist_start <= 1'b0;
+    end else if (state_q == UPDATE_IR) begin
+      ir_q <= ir_shift_q;
+      mbist_start <= ir_shift_q == IR_MBIST_START;
     end
   end
 
@@ -126,7 +124,7 @@ module katla_tap (
       if (select_idcode) begin
         dr_shift_q[31:0] <= IDCODE_VALUE;
       end else if (select_status) begin
-        dr_shift_q <= status_q;
+        dr_shift_q <= status_q & {STATUS_BITS{status_q[0]}};
       end else if (select_test_mode) begin
         dr_shift_q[0] <= test_mode;
       end
@@ -141,7 +139,8 @@ module katla_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // data register update, also on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       test_mode <= 1'b0;
     end else if (state_q == TEST_LOGIC_RESET) begin
@@ -151,9 +150,12 @@ module katla_tap (
     end
   end
 
-  // MBIST status, copied on the rising edge of the synchronized done
+  // MBIST status, copied when the synchronized done rises. The copy is shown only when done is
+  // still high two edges later: a done that rst_n or a new BIST cleared before the copy leaves
+  // the synchronizer low by then, and the copy, which may have caught the results while they
+  // were cleared, is dropped.
   always_comb begin
-    status_sample[0] = 1'b1;
+    status_sample[0] = 1'b0;
     status_sample[1] = |mbist_fail;
     for (int m = 0; m < 16; m++) begin
       status_sample[2 + 9 * m] = mbist_fail[m];
@@ -161,20 +163,32 @@ module katla_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       done_previous_q <= 1'b0;
       status_armed_q <= 1'b0;
+      status_pending_q <= 2'd0;
       status_q <= '0;
     end else begin
       done_previous_q <= mbist_done;
       if (state_q == TEST_LOGIC_RESET) begin
         status_armed_q <= 1'b0;
+        status_pending_q <= 2'd0;
         status_q <= '0;
       end else if (state_q == UPDATE_IR && ir_shift_q == IR_MBIST_START) begin
         status_armed_q <= 1'b1;
+        status_pending_q <= 2'd0;
         status_q <= '0;
+      end else if (status_pending_q != 2'd0 && !mbist_done) begin
+        status_pending_q <= 2'd0;
+        status_q <= '0;
+      end else if (status_pending_q == 2'd2) begin
+        status_pending_q <= 2'd0;
+        status_q[0] <= 1'b1;
+      end else if (status_pending_q == 2'd1) begin
+        status_pending_q <= 2'd2;
       end else if (status_armed_q && mbist_done && !done_previous_q) begin
+        status_pending_q <= 2'd1;
         status_q <= status_sample;
       end
     end

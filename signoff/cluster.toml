@@ -54,7 +54,7 @@ reason = "MBIST done (clk to tck), test mode and the MBIST start level (tck to c
 scheme = "qualified"
 from = ["u_mbist.fail", "u_mbist.fail_address"]
 to = ["u_tap.status_q"]
-reason = "the MBIST results are held once done rises and are copied into the status register on the rising edge of the synchronized done"
+reason = "the MBIST results are held from before done rises and are copied into the status register when the synchronized done rises; the copy is kept only if the synchronized done is still high two tck edges later, so a copy of results that rst_n or a new BIST cleared is dropped"
 
 [[crossing]]
 scheme = "reset"

@@ -115,8 +115,10 @@ set_false_path -hold -from [get_clocks tck] -to [get_pins u_test_mode_sync/first
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_mbist_done_sync/first*/D]
 # MBIST done is sampled by a synchronizer, so hold does not apply
 set_false_path -hold -from [get_clocks clk] -to [get_pins u_mbist_done_sync/first*/D]
-# MBIST results are held from before done rises and are copied two tck edges
-# after done reaches its synchronizer; one tck period leaves a period of margin
+# MBIST results are held from before done rises and are copied on the falling tck
+# edge after done leaves its synchronizer, at least one and a half tck periods after
+# done rises; one tck period bounds the path
 set_max_delay 50000 -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_tap/status_q*/D]
-# MBIST results are copied only while they are held, so hold does not apply
+# a copy is kept only when the synchronized done stays high for two more falling
+# edges, which proves it was taken while the results were held, so hold does not apply
 set_false_path -hold -from [get_clocks clk] -to [get_pins u_tap/status_q*/D]

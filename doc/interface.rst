@@ -103,8 +103,10 @@ bits     field
          after reset; a RUN with ``count`` 0 leaves it unchanged)
 32       STATUS: run active
 33       STATUS: BIST active
-34       STATUS: waiting for south rows
-35       STATUS: waiting for north rows
+34       STATUS: waiting for south rows (a word with ``wait_south``
+         whose rows are not all complete)
+35       STATUS: waiting for north rows (the same for ``wait_north``;
+         a word held only by the north transmitter sets neither bit)
 36       STATUS: current bank
 =======  ============================================================
 

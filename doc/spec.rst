@@ -404,6 +404,12 @@ slot-4 edge of each idle period and starts the word's first pair at the next
 slot-0 edge when they are all set. A tile whose edge is fixed reports its
 receiver as always ready.
 
+A release reaches the tiles' ready flags 6 cycles after its request in slot 4
+of the word's last pair, after the next word has been entered. A word that
+waits for one side must therefore not directly follow a word that releases
+that side, or it starts on the released rows. The standard program keeps
+these words apart.
+
 A word with ``north_halo`` and reread 2 is also held, like a wait, until 16
 cycles have passed since the last row-31 re-read request. This keeps the
 north transmitters from overrunning (see Halo units). The standard program is

@@ -4,7 +4,7 @@ module katla_bank (
 
   input  logic             kill,
   input  logic             read_valid,
-  input  logic             read_discard,
+  input  logic [1:0]       read_phase,
   input  logic [7:0]       read_address,
   input  logic             read_bank,
   input  logic             write_valid,
@@ -46,6 +46,7 @@ module katla_bank (
 
   localparam int WRITE_BACK_OFFSET = 21;
   localparam int ABORT_FLUSH_CYCLES = 24;
+  localparam logic [1:0] PHASE_LEAD = 2'd3;
 
   logic             write_q;
   logic             write_bank_q;
@@ -241,7 +242,7 @@ module katla_bank (
   // result check pauses until they have left; a lead period's results are dropped
   result_matches_write_back : assert property (
     @(posedge clk) disable iff (!rst_n || kill || flush_count != 5'd0)
-    out_valid == (write_valid || $past(read_discard, WRITE_BACK_OFFSET - 1))
+    out_valid == (write_valid || $past(read_valid && read_phase == PHASE_LEAD, WRITE_BACK_OFFSET - 1))
   );
 
   write_back_offset : assert property (

@@ -59,7 +59,7 @@ module katla_cluster (
 
   logic              kill;
   logic              read_valid;
-  logic              read_discard;
+  logic [1:0]        read_phase;
   logic [7:0]        read_address;
   logic              read_bank;
   logic              write_valid;
@@ -259,7 +259,7 @@ module katla_cluster (
     .halo_n_ready  (tile_halo_n_ready),
     .kill          (kill),
     .read_valid    (read_valid),
-    .read_discard  (read_discard),
+    .read_phase    (read_phase),
     .read_address  (read_address),
     .read_bank     (read_bank),
     .write_valid   (write_valid),
@@ -283,7 +283,7 @@ module katla_cluster (
       .rst_n            (reset_stage2_n),
       .kill             (kill),
       .read_valid       (read_valid),
-      .read_discard     (read_discard),
+      .read_phase       (read_phase),
       .read_address     (read_address),
       .read_bank        (read_bank),
       .write_valid      (write_valid),

@@ -23,7 +23,7 @@ module katla_seq (
 
   output logic        kill,
   output logic        read_valid,
-  output logic        read_discard,
+  output logic [1:0]  read_phase,
   output logic [7:0]  read_address,
   output logic        read_bank,
   output logic        write_valid,
@@ -151,7 +151,6 @@ module katla_seq (
   logic        tx_north;
 
   logic        read_write_back;
-  logic        read_lead;
   logic [10:0] read_control;
   logic [CONTROL_STAGES-1:0][10:0] control_delay;
   logic        write_valid_delay [0:WRITE_STAGES-1];
@@ -384,18 +383,16 @@ module katla_seq (
     if (!rst_n || kill) begin
       read_valid <= 1'b0;
       read_write_back <= 1'b0;
-      read_lead <= 1'b0;
       read_control <= '0;
     end else begin
       read_valid <= request_valid;
       read_write_back <= request_write_back;
-      read_lead <= in_lead;
       read_control <= request_control;
     end
   end
 
-  // the tiles return a result for a lead period's reads, which is not written back
-  assign read_discard = read_valid && read_lead;
+  // phase of the read, for the banks' result check
+  assign read_phase = phase_q;
 
   always_ff @(posedge clk) begin
     read_address <= request_address;
@@ -460,7 +457,7 @@ module katla_seq (
   assign run_active = active_q;
   assign steps_done = steps_q;
   assign current_bank = bank_q;
-  assign waiting_south = active_q && phase_q == PHASE_WAIT && uword_q[F_WAIT_SOUTH];
-  assign waiting_north = active_q && phase_q == PHASE_WAIT && uword_q[F_WAIT_NORTH];
+  assign waiting_south = active_q && phase_q == PHASE_WAIT && uword_q[F_WAIT_SOUTH] && !south_ready;
+  assign waiting_north = active_q && phase_q == PHASE_WAIT && uword_q[F_WAIT_NORTH] && !north_ready;
 
 endmodule

@@ -56,6 +56,23 @@ last changed for the tile's rtl report (the window group's width) and has not
 changed since. A later RTL change names its reason in its commit message: a
 report, a review finding or a failing test.
 
+The cluster's RTL changed after freeze at commit `d2a4e3c` to mend five
+defects seen at the ports, each with a cluster bench run that fails before the
+change: an ABORT in the last slot of a word or of the drain was lost, legal
+microprograms whose pairs 3 and 4 of a strip were not 5 cycles apart gave
+wrong results, words that re-read row 31 back to back overran the north
+transmitter, `rst_n` during the MBIST done transfer could show done with no
+fail, and the TAP updated on the rising instead of the falling `tck` edge.
+The mend is in the sequencer, the TAP and a bank assertion; the tile's RTL
+did not change.
+
+The scripts of the retired ECO stages are kept in `eco/retired/`, outside the
+build and CI: the cluster's `eco-clock`, `eco` and `eco2` to `eco5` run at
+commit `2a27d04` (their targets are in that commit's
+`flow/cluster/Makefile`), and the tile's early clock-pin ECO at commit
+`a044e9f`. The current flow has one ECO stage per level
+(`scripts/eco_routed.tcl`), which names no instance.
+
 ## Targets and results
 
 | target | limit | measured | run |

@@ -3,8 +3,10 @@ Design review
 
 Each finding of the design review, and each later finding of the project's
 own (S and P rows), was worked as a concrete case, and the plan was changed
-where the case held. The last column names the test or run that covers the case;
-its status is kept in the README's results table and in the pending lists.
+where the case held. C rows are the review of the cluster's clock distribution,
+D rows defects seen at the ports after layout, and V rows the review of their
+mend. The last column names the test or run that covers the case; its status
+is kept in the README's results table and in the pending lists.
 
 .. list-table::
    :header-rows: 1
@@ -53,10 +55,14 @@ its status is kept in the README's results table and in the pending lists.
      - high
      - Start is a level held while MBIST_START is in the instruction
        register; BIST starts only on a rising edge with no run active, the
-       edge history is loaded for 4 cycles after ``rst_n``; status is copied
-       on the rise of done and cleared only by ``trst_n`` or the next start.
-     - cluster bench run ``bist_reset`` (each reset alone in every cycle of
-       the start and done transfers)
+       edge history is loaded for 4 cycles after ``rst_n``. The status is
+       copied when the synchronized done rises and shown only if done is
+       still high two falling ``tck`` edges later, so results that ``rst_n``
+       cleared before the copy are dropped (D4); it is cleared only by
+       ``trst_n`` or the next start.
+     - cluster bench runs ``bist_reset`` (each reset alone in every cycle of
+       the start and done transfers, fault-free) and ``done_reset`` (``rst_n``
+       alone in every cycle of the done transfer with a stuck bit)
    * - R5
      - One cluster's reset loses a row and both neighbours wait forever; a
        reset between the two beats of a value shifts every later value by
@@ -445,3 +451,71 @@ its status is kept in the README's results table and in the pending lists.
      - The die was set at RTL freeze on the row and site grid and lies within
        the locked outline of 6,700 to 6,850 um2 (6,785.9 um2). No change.
      - sign-off ``goals`` (``die_area_um2``)
+   * - D1
+     - An ABORT taken in the last slot of a microprogram word or of the
+       drain (RUN accepted at ``R``, ABORT at ``R+19``): the kill lands with
+       ``slot_q`` at 4 and the next word is entered one cycle later, so the
+       run goes on and a DONE follows or the run waits for ever.
+     - high
+     - A pair period ends only while the run is active.
+     - cluster bench run ``abort_slot``
+   * - D2
+     - Legal programs whose pairs 3 and 4 of a strip are not 5 cycles apart
+       (a wait before an odd word, ``last`` on an even word, the next word
+       of another strip) give wrong columns 7 and 8.
+     - high
+     - Lead periods read the missing neighbour pair (specification,
+       Sequencer). The standard program has none.
+     - cluster bench run ``program_pairs`` (the three programs of the
+       finding)
+   * - D3
+     - ``reread`` 2 on both words of strip 15 pushes 16 words into the
+       north transmitter in 40 cycles against 6 places, and no depth covers
+       every legal program.
+     - medium
+     - A word that re-reads row 31 waits until 16 cycles after the last
+       re-read request, so it starts with an empty buffer (at most 5 held).
+     - cluster bench run ``reread_north``
+   * - D4
+     - ``rst_n`` alone 30 to 108 cycles after done rises, with a stuck bit:
+       MBIST_STATUS reads done with no fail.
+     - high
+     - See R4.
+     - cluster bench run ``done_reset``
+   * - D5
+     - ``tck`` stopped low after the falling edge in Update-IR of
+       MBIST_START: no BIST starts, since the instruction register, the
+       start level, the test-mode register and the status clear took the
+       rising edge that leaves the update state.
+     - medium
+     - These registers take the falling edge in the update states, as IEEE
+       1149.1 has it.
+     - cluster bench run ``tap_update``
+   * - V1
+     - The mend of D1 to D5 came with no test of its own; the existing runs
+       make no lead period or transmitter hold.
+     - medium
+     - The five runs above. A program that changes strip after every word
+       (12 lead-outs and 12 lead-ins a step) is not among them.
+     - cluster bench runs ``abort_slot`` to ``tap_update``
+   * - V2
+     - A flip-flop and a gate in the sequencer served only the banks'
+       result check, which synthesis removes.
+     - low
+     - The sequencer passes its phase register out and the check decodes a
+       lead period itself; no cell serves only the check.
+     - cluster synthesis (``make cluster-synth``)
+   * - V3
+     - A word with ``wait_north`` held only by the transmitter rule set
+       STATUS bit 35 for 15 cycles while every north row was complete.
+     - low
+     - Bits 34 and 35 are set only while rows are missing.
+     - not covered by a bench run
+   * - V4
+     - A word with ``wait_south`` directly after a word with ``release_s``
+       is entered before the release clears the flags (6 cycles after the
+       request) and starts on the released rows. This predates the mend.
+     - low
+     - Not mended. The specification forbids such a pair of words; the
+       standard program has none.
+     - not covered

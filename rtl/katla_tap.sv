@@ -123,8 +123,8 @@ module katla_tap (
       dr_shift_q <= '0;
       if (select_idcode) begin
         dr_shift_q[31:0] <= IDCODE_VALUE;
-      end else if (select_status) begin
-        dr_shift_q <= status_q & {STATUS_BITS{status_q[0]}};
+      end else if (select_status && status_q[0]) begin
+        dr_shift_q <= status_q;
       end else if (select_test_mode) begin
         dr_shift_q[0] <= test_mode;
       end

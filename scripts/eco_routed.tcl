@@ -84,18 +84,46 @@ proc eco_repair_setup {before} {
   }
   repair_timing_helper -setup
 }
+# Buffers at macro inputs (ECO_MACRO_INPUT_SLEW, ps): a database read with SPEF leaves
+# repair_design on its own estimate (EST-0027), so it left two tile inputs 1% and 6% over the
+# tile views' 120 ps (make-signoff-4). Every macro input whose slew on the routed wires is over
+# the bar gets a buffer beside it, which takes the long wire off the pin.
+proc eco_macro_input_buffers {} {
+  if {![env_var_exists_and_non_empty ECO_MACRO_INPUT_SLEW]} return
+  set buffered 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $::env(ECO_MACRO_INPUT_SLEW)} continue
+      lassign [$iterm getAvgXY] ok x y
+      insert_buffer -buffer_cell $::env(ECO_MACRO_INPUT_BUFFER) -load_pins $pin -buffer_name macro_input_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      puts "eco: buffer at [get_full_name $pin], [format %.1f $slew] ps on the routed wire"
+      incr buffered
+    }
+  }
+  puts "eco: $buffered macro inputs over $::env(ECO_MACRO_INPUT_SLEW) ps buffered"
+}
+
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0} {
   puts "eco: no repair"
 } elseif {[info exists ::env(ECO_HOLD_CELLS)] && $::env(ECO_HOLD_CELLS) ne ""} {
   set hold_cells [get_lib_cells $::env(ECO_HOLD_CELLS)]
   set_dont_use $hold_cells
   set before [eco_netlist]
+  eco_macro_input_buffers
   eco_repair_design
   eco_repair_setup $before
   unset_dont_use $hold_cells
   repair_timing_helper -hold
 } else {
   set before [eco_netlist]
+  eco_macro_input_buffers
   eco_repair_design
   eco_repair_setup $before
   repair_timing_helper -hold

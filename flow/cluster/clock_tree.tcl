@@ -163,15 +163,6 @@ foreach inst [$block getInsts] {
   set gclk [[$inst findITerm GCLK] getNet]
   if {$gclk ne "NULL"} { lappend ::clock_tree_nets [$gclk getName] }
 }
-
-# the TAP's update registers take the falling tck edge through one inverter, whose net the
-# builder must take too
-foreach iterm [[$block findNet tck] getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isOutputSignal] || ![string match INV* [[$inst getMaster] getName]]} continue
-  set inverted [[$inst findITerm Y] getNet]
-  if {$inverted ne "NULL"} { lappend ::clock_tree_nets [$inverted getName] }
-}
 puts "clock tree: [llength $::clock_tree_nets] nets for the builder"
 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \

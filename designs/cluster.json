@@ -60,16 +60,16 @@
     "plusargs": [
       "+test=workload",
       "+test=config",
-      "+test=busy",
-      "+test=reset_packet",
-      "+test=reset_run",
-      "+test=bist_reset",
-      "+test=reset_both +seed=7",
-      "+test=halo",
-      "+test=tap",
-      "+test=mbist",
+      "+test=busy,abort_slot",
+      "+test=reset_packet,reset_run,reset_both +seed=7",
+      "+test=bist_reset,mbist",
+      "+test=halo,reread_north",
+      "+test=tap,tap_update",
+      "+test=fixed,program_pairs",
       "+test=mbist_fault +sram_stuck_inst=g_macro[1] +sram_stuck_bit=37 +sram_stuck_address=173",
-      "+test=fixed"
+      "+test=done_reset +first=0 +last=126 +sram_stuck_inst=g_macro[1] +sram_stuck_bit=37 +sram_stuck_address=173",
+      "+test=done_reset +first=127 +last=252 +sram_stuck_inst=g_bank[0].g_macro[0] +sram_stuck_bit=63 +sram_stuck_value=1 +sram_stuck_address=77",
+      "+test=done_reset +tck_ns=200 +first=0 +last=750 +stride=50 +sram_stuck_inst=g_bank[7].g_macro[1] +sram_stuck_bit=12 +sram_stuck_address=128"
     ],
     "timescale": "1ns/1ps"
   },

@@ -90,10 +90,10 @@ is taken or sent while the logic behind the port is in reset, that a waiting
 answer holds its beat, and that halo rows leave whole, with row 31 free of
 gaps. The neighbour models either answer each transmitted row at the link
 latency or replay queued rows late, with garbage, partial rows ahead of a row
-or stray beats. The ``workload`` run prints ``FIGURE updates_per_cycle``.
+or stray beats. The ``workload`` test prints ``FIGURE updates_per_cycle``.
 
 ======================  ==========================================================
-run                     stimulus
+test                    stimulus
 ======================  ==========================================================
 ``workload``            Four steps of ``cluster_workload`` with neighbours at the
                         link latency. The rows of consecutive steps start 665
@@ -134,7 +134,82 @@ run                     stimulus
                         then checked, and ``rst_n`` alone must keep the status.
 ``fixed``               The standard program written by UPROG_WRITE, fixed edges
                         with garbage neighbours, and the adder corners.
+``abort_slot``          A run of two steps accepted at edge R with the neighbours
+                        in step, and ABORT taken in the last slot of a word (R+19,
+                        R+39 and so on to R+599), after the wait of word 30
+                        (R+624) or at the end of the drain (R+664), one case each
+                        after a reset and a LOAD of every tile. STATUS after the
+                        answer must show no run, no halo beat may leave after the
+                        fifth edge after the ABORT, and no DONE may come.
+``program_pairs``       Vectors ``cluster_program_a`` to ``cluster_program_c``:
+                        the standard program with word 29 = 0x092F, words 0 to 2
+                        = 0x0003, 0x0003, 0x1005, and words 0 and 1 = 0x0002,
+                        0x1009. The other bank is loaded and made current by a
+                        one-word step before the step's own LOAD, so every word
+                        that is read back is checked, computed or kept.
+``reread_north``        Vectors ``cluster_reread``: word 29 = 0x08AF, so both
+                        words of strip 15 re-read row 31. Every ``halo_n_tx`` lane
+                        must send the row twice, whole and with its data, the
+                        neighbour models do the same, and every tile is read back.
+``done_reset``          After a BIST that finds the stuck bit of
+                        ``+sram_stuck_*``, ``rst_n`` alone for 4 edges at each
+                        offset from ``+first`` to ``+last`` (step ``+stride``),
+                        counted from the earliest edge at which done can rise
+                        (third ``clk`` edge after the start level, then 5,127
+                        cycles). MBIST_STATUS must read no result or that BIST's
+                        own result, and once a reset has kept the result, no later
+                        one may lose it.
+``tap_update``          MBIST_START shifted in from BYPASS, and again from
+                        MBIST_STATUS, with ``tck`` stopped low after the falling
+                        edge in Update-IR. STATUS must show BIST active 300
+                        ``clk`` cycles later, and MBIST_STATUS must read clear
+                        during the second BIST. TEST_MODE = 1 with ``tck`` stopped
+                        in Update-DR must take effect, which shows as a packet
+                        taken 2 edges sooner after ``rst_n``, since the reset
+                        synchronizer is bypassed.
 ======================  ==========================================================
+
+A run may name several tests, separated by commas, each started from a
+power-on reset, because the sign-off command takes at most twelve runs. The
+cluster's runs, with their approximate times on one thread of this machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - tests (plusargs beyond ``+test``)
+     - seconds
+   * - ``workload``
+     - 0.7
+   * - ``config``
+     - 1.1
+   * - ``busy,abort_slot``
+     - 3.4
+   * - ``reset_packet,reset_run,reset_both`` (seed 7)
+     - 2.5
+   * - ``bist_reset,mbist``
+     - 4.3
+   * - ``halo,reread_north``
+     - 2.0
+   * - ``tap,tap_update``
+     - 1.8
+   * - ``fixed,program_pairs``
+     - 2.7
+   * - ``mbist_fault`` (bit 37 of word 173 at 0 in bank 1 of every tile)
+     - 1.0
+   * - ``done_reset`` (0 to 126, the same fault)
+     - 46
+   * - ``done_reset`` (127 to 252, bit 63 of word 77 at 1 in macro 0)
+     - 47
+   * - ``done_reset`` (``tck`` 200 ns, 0 to 750 in steps of 50, bit 12 of word 128 at 0 in macro 15)
+     - 20
+
+Each offset of ``done_reset`` runs a whole BIST (5,130 cycles) and reads the
+146-bit MBIST_STATUS, which takes about 6,000 ``clk`` cycles at 50 ns. The
+``clk`` side is idle once the reset has ended and only the ``tck`` side
+serves the read, so ``clk`` is stopped during the read. An offset then costs
+about 0.4 s (1.3 s with ``tck`` at 200 ns), the sweep at 50 ns is split over two
+runs, and at 200 ns only every fiftieth cycle is taken.
 
 Checks in the halo run
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -206,6 +281,15 @@ the survivors of the three cluster runs can be compared.
      - 98.4% (431 of 438)
      - 28 of 30 (93.3%)
      - 19 of 20 (95.0%)
+   * - ``signoff run signoff/cluster.toml -j 2 --only
+       lock,design,bench,coverage,mutants --out
+       build/signoff/cluster-bench-new2``, after the RTL changes for the lost
+       ABORT, the neighbour pairs, the north transmitter, the MBIST status and
+       the TAP update edge, with the tests ``abort_slot`` to ``tap_update``
+     - 99.6% (912 of 916)
+     - 98.5% (450 of 457)
+     - 28 of 30 (93.3%)
+     - 20 of 20 (100%)
 
 The fault run of the fourth row faulted bit 37 at 1. It was then changed to a
 stuck-at-0 bit, so that the run's name fits in the command's 100 characters,
@@ -216,6 +300,14 @@ and mutants were not run again for that change.
 The last row runs the fault run with the stuck-at-0 bit, and its three
 survivors are the three cluster survivors of the row before it, at the same
 lines; the cluster's lines not reached are ``katla_cfg`` lines 293 and 294.
+
+The last row took 29 minutes on a shared machine, 1,733 s of it for the
+mutants, because each of the 14 mutants that pass the fast runs also runs the
+``done_reset`` sweep. Its survivors are the read-back tags of bank 7
+(``rtl/katla_bank.sv:155``, the line 154 argued below) and the TAP's status
+armed flag stuck at 1 (``rtl/katla_tap.sv:166``). The second shows after a
+``trst_n`` during a BIST, whose result must not be reported, but the
+``trst_n`` cases of ``bist_reset`` accept a clean result there.
 
 The bench check passed in every run that includes it (15 of 15 items at the
 tile, 16 of 16 at the cluster), with ``FIGURE tile_latency_cycles`` 15 and

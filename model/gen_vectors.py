@@ -550,6 +550,52 @@ def cluster_case(rng, kind):
     return words
 
 
+# Programs whose pairs 3 and 4 of a strip do not follow each other directly, and one
+# that sends row 31 twice. Words not listed keep the standard program.
+PROGRAM_CASES = {
+    "program_a": {29: 0x092F},
+    "program_b": {0: 0x0003, 1: 0x0003, 2: 0x1005},
+    "program_c": {0: 0x0002, 1: 0x1009},
+    "reread": {29: 0x08AF},
+}
+
+
+def program_case(rng, changes):
+    """One step of a loaded microprogram over random grids, with the other bank known."""
+    program = km.standard_program()
+    for index, word in changes.items():
+        program[index] = word
+    configs = [random_config(rng) for _ in range(km.TILES)]
+    grids = [random_grid(rng) for _ in range(km.TILES)]
+    others = [random_grid(rng) for _ in range(km.TILES)]
+    north_rows = [random_row(rng) for _ in range(km.CLUSTER_COLUMNS)]
+    south_rows = [random_row(rng) for _ in range(km.CLUSTER_COLUMNS)]
+
+    stepped, sent_north, sent_south = km.cluster_step(grids, configs, north_rows, south_rows)
+    points = km.program_points(program)
+    final = []
+    for stepped_grid, other in zip(stepped, others):
+        final.append([[stepped_grid[r][c] if (r, c) in points else other[r][c] for c in range(km.COLUMNS)]
+                      for r in range(km.ROWS)])
+
+    words = [1]
+    for grid in grids:
+        words += km.grid_to_words(grid)
+    for config in configs:
+        words += km.config_to_words(config)
+    for row in north_rows + south_rows:
+        words += km.row_to_words(row)
+    for grid in final:
+        words += km.grid_to_words(grid)
+    for row in sent_north + sent_south:
+        words += km.row_to_words(row)
+    for other in others:
+        words += km.grid_to_words(other)
+    words += program
+    assert len(words) == 1 + 2048 + 88 + 128 + 2048 + 2048 + 32
+    return words
+
+
 def cluster_coverage(words, kind):
     """Adder corners of every tile of the adder case, or h() classes of the starting grids."""
     seen = Counter()
@@ -583,6 +629,10 @@ def generate(output):
         written.append(path)
         if kind != "workload":
             coverage["cluster " + kind] = cluster_coverage(words, kind)
+    for seed, (kind, changes) in enumerate(PROGRAM_CASES.items(), start=21):
+        path = output / f"cluster_{kind}.hex"
+        write_words(path, program_case(random.Random(seed), changes))
+        written.append(path)
     return written, coverage
 
 

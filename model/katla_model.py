@@ -278,6 +278,62 @@ def cluster_run(grids, configs, north_rows_by_step, south_rows_by_step):
     return grids, sent
 
 
+# microprogram
+
+STRIP_MASK = 0xF
+SOUTH_HALO = 1 << 4
+NORTH_HALO = 1 << 5
+REREAD_SHIFT = 6
+WAIT_SOUTH = 1 << 8
+WAIT_NORTH = 1 << 9
+RELEASE_SOUTH = 1 << 10
+RELEASE_NORTH = 1 << 11
+LAST = 1 << 12
+PROGRAM_WORDS = 32
+
+
+def standard_program():
+    program = [(w // 2 + 1) for w in range(24)]
+    program += [13 | (1 << REREAD_SHIFT)] * 2
+    program += [14] * 2
+    program.append(15 | NORTH_HALO | (2 << REREAD_SHIFT) | WAIT_NORTH)
+    program.append(15 | NORTH_HALO | RELEASE_NORTH)
+    program.append(SOUTH_HALO | WAIT_SOUTH)
+    program.append(SOUTH_HALO | RELEASE_SOUTH | LAST)
+    return program
+
+
+def executed_words(program):
+    """Indices of the words that one step runs, up to the first with last set."""
+    words = []
+    for index, word in enumerate(program[:PROGRAM_WORDS]):
+        words.append(index)
+        if word & LAST:
+            break
+    return words
+
+
+def program_points(program):
+    """(row, column) of every point that one step of the microprogram computes.
+
+    Word w updates rows 2k and 2k + 1 of its strip k, in column pairs 0 to 3
+    when w is even and 4 to 7 when it is odd. Rows -1 and 32 must come from
+    the halo receivers, since a wrapped read is not modelled.
+    """
+    points = set()
+    for index in executed_words(program):
+        word = program[index]
+        strip = word & STRIP_MASK
+        if (strip == 0 and not word & SOUTH_HALO) or (strip == 15 and not word & NORTH_HALO):
+            raise ValueError(f"word {index} ({word:04x}) reads a wrapped row")
+        pairs = range(4) if index % 2 == 0 else range(4, 8)
+        for row in (2 * strip, 2 * strip + 1):
+            for pair in pairs:
+                points.add((row, 2 * pair))
+                points.add((row, 2 * pair + 1))
+    return points
+
+
 # word packing
 
 def row_to_words(row):

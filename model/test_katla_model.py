@@ -391,6 +391,50 @@ def test_cluster_fixed_edges():
 
 # vectors
 
+def test_standard_program_words():
+    program = km.standard_program()
+    assert program[0] == 0x0001 and program[23] == 0x000C
+    assert program[24:30] == [0x004D, 0x004D, 0x000E, 0x000E, 0x02AF, 0x082F]
+    assert program[30:] == [0x0110, 0x1410]
+
+
+def test_program_points():
+    everything = {(r, c) for r in range(km.ROWS) for c in range(km.COLUMNS)}
+    assert km.program_points(km.standard_program()) == everything
+    program = km.standard_program()
+    program[0:3] = [0x0003, 0x0003, 0x1005]
+    points = km.program_points(program)
+    assert len(points) == 2 * 16 + 2 * 8
+    assert (10, 7) in points and (10, 8) not in points and (6, 15) in points
+    program = km.standard_program()
+    program[0:2] = [0x0002, 0x1009]
+    points = km.program_points(program)
+    assert (4, 7) in points and (4, 8) not in points
+    assert (18, 8) in points and (18, 7) not in points
+    with pytest.raises(ValueError):
+        km.program_points([0x1000])
+
+
+def test_program_vectors_keep_the_other_bank(tmp_path):
+    gen_vectors.generate(tmp_path)
+    words = [int(line, 16) for line in (tmp_path / "cluster_program_c.hex").read_text().splitlines()[1:]]
+    assert len(words) == 6393 and words[0] == 1
+    program = words[6361:6393]
+    assert program[:2] == [0x0002, 0x1009] and program[2:] == km.standard_program()[2:]
+    grids = [km.grid_from_words(words[1 + 256 * t:257 + 256 * t]) for t in range(8)]
+    configs = [km.config_from_words(words[2049 + 11 * t:2060 + 11 * t]) for t in range(8)]
+    north = [km.row_from_words(words[2137 + 8 * k:2145 + 8 * k]) for k in range(4)]
+    south = [km.row_from_words(words[2169 + 8 * k:2177 + 8 * k]) for k in range(4)]
+    stepped, _, _ = km.cluster_step(grids, configs, north, south)
+    points = km.program_points(program)
+    for t in range(8):
+        final = km.grid_from_words(words[2201 + 256 * t:2457 + 256 * t])
+        other = km.grid_from_words(words[4313 + 256 * t:4569 + 256 * t])
+        for r in range(km.ROWS):
+            for c in range(km.COLUMNS):
+                assert final[r][c] == (stepped[t][r][c] if (r, c) in points else other[r][c])
+
+
 def test_vectors_are_current(tmp_path):
     written, coverage = gen_vectors.generate(tmp_path)
     committed = Path(__file__).resolve().parent.parent / "tb" / "vectors"

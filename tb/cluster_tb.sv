@@ -67,6 +67,7 @@ module cluster_tb;
 
   // ports
   logic clk = 1'b0;
+  bit clk_hold = 1'b0;
   logic rst_n = 1'b0;
   logic fab_rx_valid = 1'b0;
   logic [127:0] fab_rx_data = '0;
@@ -148,15 +149,22 @@ module cluster_tb;
   int operand_cases = 4;
   int cut_cases = 2;
   int reset_rounds = 3;
+  int abort_cases = 32;
+  int program_cases = 3;
+  int done_first = 0;
+  int done_last = 252;
+  int done_stride = 1;
   real period_ns = 1.25;
   real tck_ns = 50.0;
   string test_name = "workload";
+  string test_list = "workload";
   string vector_path = "";
   string adder_vector_path = "tb/vectors/cluster_adder.hex";
   int unsigned random_state = 32'h2545_F491;
   int unsigned pressure_state = 32'h9E37_79B9;
   int pressure_percent = 100;
   int error_count = 0;
+  int error_limit = 30;
   longint cycle = 0;
   longint watchdog_cycles = 200000;
 
@@ -165,6 +173,8 @@ module cluster_tb;
   int vector_steps = 0;
   int expect_base = 0;
   int output_base = 0;
+  int other_base = 0;
+  int program_base = 0;
 
   // current-bank shadow, tile-major
   logic [63:0] shadow [0:TILES*TILE_WORDS-1];
@@ -181,6 +191,7 @@ module cluster_tb;
   bit rx_blocked = 1'b0;
   bit tx_blocked = 1'b0;
   bit halo_blocked = 1'b0;
+  bit reset_bypassed = 1'b0;
 
   // fabric monitor
   longint rx_fire_cycle = -1;
@@ -205,7 +216,10 @@ module cluster_tb;
   bit tx_check_data = 1'b0;
   int tx_expected_rows = 0;
   bit tx_partial_ok = 1'b0;
+  bit tx_gaps_ok = 1'b0;
+  int tx_copies [2] = '{1, 1};
   longint halo_quiet_from = NEVER;
+  longint halo_abort_at = 0;
 
   // neighbour models, index 4 * d + k (d 0 drives halo_n_rx, d 1 drives halo_s_rx)
   int nb_mode = NB_OFF;
@@ -215,6 +229,7 @@ module cluster_tb;
   bit nb_stray_on = 1'b0;
   int nb_cut_row [2];
   int nb_cut_beats [2];
+  int nb_copies [2] = '{1, 1};
   int nb_rows [8];
   int nb_beat [8];
   int nb_source_rows [8];
@@ -235,13 +250,15 @@ module cluster_tb;
   logic [511:0] tap_out = '0;
   event ir_exit1_event;
   longint exit1_cycle = 0;
+  bit tck_hold = 1'b0;
+  longint update_ir_fall = 0;
 
   // helpers
 
   task automatic error(input string text);
     error_count++;
     $display("ERROR: [%s] cycle %0d: %s", test_name, cycle, text);
-    if (error_count >= 30) begin
+    if (error_count >= error_limit) begin
       $display("too many errors");
       $display("BENCH FAIL");
       $finish;
@@ -401,7 +418,10 @@ module cluster_tb;
     logic [15:0] expected;
     index = 4 * x + k;
     if (halo_blocked) error($sformatf("halo_%s_tx lane %0d sends a beat while the cluster is in reset", x == 0 ? "n" : "s", k));
-    if (cycle >= halo_quiet_from) error($sformatf("halo_%s_tx lane %0d sends a beat %0d cycles after the abort was accepted", x == 0 ? "n" : "s", k, cycle - halo_quiet_from + 8));
+    if (cycle >= halo_quiet_from) begin
+      error($sformatf("halo_%s_tx lane %0d sends a beat %0d cycles after the abort was accepted", x == 0 ? "n" : "s", k, cycle - halo_abort_at));
+      halo_quiet_from = NEVER;
+    end
     if (first) begin
       if (tx_beat[index] > 0 && tx_beat[index] < 32 && !tx_partial_ok) error($sformatf("halo_%s_tx lane %0d starts a row after only %0d beats", x == 0 ? "n" : "s", k, tx_beat[index]));
       tx_beat[index] = 0;
@@ -409,14 +429,14 @@ module cluster_tb;
     end else if (tx_beat[index] < 0 || tx_beat[index] >= 32) begin
       if (!tx_partial_ok) error($sformatf("halo_%s_tx lane %0d sends a beat without first outside a row", x == 0 ? "n" : "s", k));
       return;
-    end else if (x == 0 && cycle != tx_last_cycle[index] + 1) begin
+    end else if (x == 0 && cycle != tx_last_cycle[index] + 1 && !tx_gaps_ok) begin
       error($sformatf("halo_n_tx lane %0d row %0d has a gap before beat %0d (row 31 goes out without gaps)", k, tx_rows[index], tx_beat[index]));
     end
     if (tx_check_data) begin
-      if (tx_rows[index] >= tx_expected_rows) begin
+      if (tx_rows[index] >= tx_expected_rows * tx_copies[x]) begin
         error($sformatf("halo_%s_tx lane %0d sends more rows than the run has steps", x == 0 ? "n" : "s", k));
       end else begin
-        expected = row_half(output_base, tx_rows[index], x, k, tx_beat[index]);
+        expected = row_half(output_base, tx_rows[index] / tx_copies[x], x, k, tx_beat[index]);
         if (data !== expected) error($sformatf("halo_%s_tx lane %0d step %0d beat %0d is %h, expected %h", x == 0 ? "n" : "s", k, tx_rows[index], tx_beat[index], data, expected));
       end
     end
@@ -439,6 +459,13 @@ module cluster_tb;
 
   function automatic bit presented_first(input int index);
     return index < 4 ? halo_n_rx_first[index] : halo_s_rx_first[index - 4];
+  endfunction
+
+  // a neighbour that sends each row more than once
+  function automatic int source_row(input int index, input int rows);
+    int copies;
+    copies = nb_copies[index / 4] > 1 ? nb_copies[index / 4] : 1;
+    return rows < 0 ? rows : rows / copies;
   endfunction
 
   function automatic int prefix_length(input int index, input int row);
@@ -483,7 +510,7 @@ module cluster_tb;
     end else begin
       low_run = 0;
     end
-    in_release = (low_run == 0) && (cycle - last_low_cycle <= 4);
+    in_release = (low_run == 0) && (cycle - last_low_cycle <= (reset_bypassed ? 2 : 4));
     rx_blocked = (low_run >= 2) || in_release;
     tx_blocked = (low_run >= 4) || in_release;
     halo_blocked = (low_run >= 5) || in_release;
@@ -535,8 +562,8 @@ module cluster_tb;
         end
       end
       if (nb_mode == NB_QUEUE && source_valid(index)) queue_source_beat(index, source_first(index));
-      mirror_first[index] <= neighbour_half(index, nb_rows[index], 0);
-      mirror_next[index] <= neighbour_half(index, nb_rows[index] - 1, nb_beat[index]);
+      mirror_first[index] <= neighbour_half(index, source_row(index, nb_rows[index]), 0);
+      mirror_next[index] <= neighbour_half(index, source_row(index, nb_rows[index] - 1), nb_beat[index]);
       if (nb_mode == NB_QUEUE && nb_queue[index].size() > 0 && nb_queue_at[index][0] <= cycle) begin
         queue_valid[index] <= 1'b1;
         queue_first[index] <= nb_queue[index][0][16];
@@ -622,6 +649,11 @@ module cluster_tb;
         error($sformatf("tap_tdo_en is %0d in TAP state %0d", tap_tdo_en, tap_state));
       tap_state = tap_next(tap_state, tap_tms);
     end
+  end
+
+  // clk edges counted at the falling tck edge in Update-IR
+  always @(negedge tck) begin
+    if (tap_state == UPDATE_IR) update_ir_fall = cycle;
   end
 
   // tap engine
@@ -742,6 +774,39 @@ module cluster_tb;
     trst_n = 1'b0;
     #(length_ns * 1ns);
     trst_n = 1'b1;
+  endtask
+
+  // tck stops low after the falling edge in Update-IR, with tms low for the edge that leaves
+  task automatic tap_ir_held(input logic [3:0] code);
+    bit tdo;
+    tap_clock(1'b1, 1'b0, tdo);
+    tap_clock(1'b1, 1'b0, tdo);
+    tap_clock(1'b0, 1'b0, tdo);
+    tap_clock(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) tap_clock(i == 3, code[i], tdo);
+    tap_clock(1'b1, 1'b0, tdo);
+    @(negedge tck);
+    tap_tms = 1'b0;
+    tck_hold = 1'b1;
+  endtask
+
+  // the same in Update-DR, for a one-bit data register
+  task automatic tap_dr_held(input bit value);
+    bit tdo;
+    tap_clock(1'b1, 1'b0, tdo);
+    tap_clock(1'b0, 1'b0, tdo);
+    tap_clock(1'b0, 1'b0, tdo);
+    tap_clock(1'b1, value, tdo);
+    tap_clock(1'b1, 1'b0, tdo);
+    @(negedge tck);
+    tap_tms = 1'b0;
+    tck_hold = 1'b1;
+  endtask
+
+  // the first edge after the release leaves the update state for run-test/idle
+  task automatic tap_release();
+    tck_hold = 1'b0;
+    @(posedge tck);
   endtask
 
   // fabric engine
@@ -1106,7 +1171,17 @@ module cluster_tb;
   // vectors
 
   task automatic read_vectors(input string path);
+    read_vectors_with(path, 0);
+  endtask
+
+  // a program file adds the other bank's grids and the microprogram after the sent rows
+  task automatic read_program_vectors(input string path);
+    read_vectors_with(path, TILES * TILE_WORDS + 32);
+  endtask
+
+  task automatic read_vectors_with(input string path, input int extra);
     int file;
+    int last;
     for (int i = 0; i < VECTOR_DEPTH; i++) vectors[i] = VECTOR_FILL;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -1119,8 +1194,11 @@ module cluster_tb;
     vector_steps = int'(vectors[0][15:0]);
     expect_base = INPUT_BASE + 64 * vector_steps;
     output_base = expect_base + TILES * TILE_WORDS;
-    if (vector_steps < 1 || vector_steps > 16 || vectors[output_base + 64 * vector_steps - 1] === VECTOR_FILL
-        || vectors[output_base + 64 * vector_steps] !== VECTOR_FILL)
+    other_base = output_base + 64 * vector_steps;
+    program_base = other_base + TILES * TILE_WORDS;
+    last = other_base + extra;
+    if (vector_steps < 1 || vector_steps > 16 || last >= VECTOR_DEPTH || vectors[last - 1] === VECTOR_FILL
+        || vectors[last] !== VECTOR_FILL)
       error($sformatf("vectors %s do not have the expected length for %0d steps", path, vector_steps));
     $display("vectors %s: %0d steps", path, vector_steps);
   endtask
@@ -1174,13 +1252,17 @@ module cluster_tb;
     tx_expected_rows = steps;
     tx_check_data = check_data;
     tx_partial_ok = 1'b0;
+    tx_gaps_ok = 1'b0;
+    tx_copies = '{1, 1};
     halo_quiet_from = NEVER;
   endtask
 
   task automatic halo_end_check(input int steps, input string what);
+    int rows;
     for (int i = 0; i < lane_count; i++) begin
-      if (tx_rows[i] != steps || tx_beat[i] != 32)
-        error($sformatf("%s: halo_%s_tx lane %0d sent %0d complete rows (last row %0d beats), expected %0d", what, i < 4 ? "n" : "s", i % 4, tx_rows[i], tx_beat[i], steps));
+      rows = steps * tx_copies[i / 4];
+      if (tx_rows[i] != rows || tx_beat[i] != (rows > 0 ? 32 : -1))
+        error($sformatf("%s: halo_%s_tx lane %0d sent %0d complete rows (last row %0d beats), expected %0d", what, i < 4 ? "n" : "s", i % 4, tx_rows[i], tx_beat[i], rows));
     end
   endtask
 
@@ -1196,6 +1278,7 @@ module cluster_tb;
     end
     nb_cut_row[0] = -1;
     nb_cut_row[1] = -1;
+    nb_copies = '{1, 1};
     nb_prefix_on = 1'b0;
     nb_stray_on = 1'b0;
     nb_delay = delay;
@@ -1263,6 +1346,8 @@ module cluster_tb;
   // tests
 
   task automatic power_on_reset();
+    longint start;
+    start = cycle;
     rst_n = 1'b0;
     trst_n = 1'b0;
     fab_rx_valid = 1'b0;
@@ -1270,9 +1355,15 @@ module cluster_tb;
     tap_tdi = 1'b0;
     neighbours(NB_OFF, 0, 1'b0);
     halo_begin(0, 1'b0);
+    tck_hold = 1'b0;
+    clk_hold = 1'b0;
+    reset_bypassed = 1'b0;
+    pressure_percent = 100;
+    tap_capture_check = 1'b1;
     repeat (8) @(negedge clk);
     monitor_on = 1'b1;
     repeat (90) @(negedge clk);
+    while (real'(cycle - start) * period_ns < 1.5 * tck_ns) @(negedge clk);
     trst_n = 1'b1;
     rst_n = 1'b1;
     repeat (16) @(negedge clk);
@@ -2234,6 +2325,7 @@ module cluster_tb;
     presented = cycle;
     send_packet(make_header(OP_ABORT, 0, 1'b0, 0, 0, '0), 0);
     if (header_cycle != presented + 1) error($sformatf("ABORT during a run was accepted %0d edges after it was presented", header_cycle - presented));
+    halo_abort_at = header_cycle;
     halo_quiet_from = header_cycle + 8;
     expect_answer(ANS_ACK, OP_ABORT, answer, "ABORT during a run");
     if (last_answer_cycle - header_cycle > 10) error($sformatf("ACK for ABORT came %0d cycles after the packet", last_answer_cycle - header_cycle));
@@ -2253,6 +2345,7 @@ module cluster_tb;
     check_status(1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, "while row 31 of step 1 goes out");
     tx_partial_ok = 1'b1;
     send_packet(make_header(OP_ABORT, 0, 1'b0, 0, 0, '0), 0);
+    halo_abort_at = header_cycle;
     halo_quiet_from = header_cycle + 8;
     expect_answer(ANS_ACK, OP_ABORT, answer, "ABORT while row 31 goes out");
     wait_cycles(800);
@@ -2730,82 +2823,359 @@ module cluster_tb;
     expect_quiet("both resets");
   endtask
 
+  // ABORT in the last slot of every word of step 0 and of its drain
+  task automatic test_abort_slot();
+    logic [127:0] answer;
+    logic [127:0] status;
+    longint accepted;
+    int offset;
+    read_vectors(vector_path == "" ? "tb/vectors/cluster_workload.hex" : vector_path);
+    power_on_reset();
+    shadow_from_vectors(1'b0);
+    for (int n = 0; n < abort_cases; n++) begin
+      offset = (n < 30) ? 19 + 20 * n : (n == 30 ? 624 : 664);
+      if (n > 0) begin
+        rst_n = 1'b0;
+        wait_cycles(4);
+        rst_n = 1'b1;
+        wait_cycles(12);
+        drop_answers_before(cycle);
+      end
+      load_buffer.delete();
+      for (int w = 0; w < TILE_WORDS; w++) load_buffer.push_back(shadow[w]);
+      load_words(0, 1'b1, 0, TILE_WORDS / 2);
+
+      halo_begin(2, 1'b0);
+      neighbours(NB_MIRROR, 0, 1'b0);
+      send_packet(make_header(OP_RUN, 0, 1'b0, 0, 2, '0), 0);
+      accepted = header_cycle;
+      while (cycle < accepted + offset - 1) @(negedge clk);
+      send_packet(make_header(OP_ABORT, 0, 1'b0, 0, 0, '0), 0);
+      if (header_cycle != accepted + offset) error($sformatf("ABORT meant for R+%0d was accepted at R+%0d", offset, header_cycle - accepted));
+      tx_partial_ok = 1'b1;
+      halo_abort_at = header_cycle;
+      halo_quiet_from = header_cycle + 6;
+      expect_answer(ANS_ACK, OP_ABORT, answer, $sformatf("ABORT at R+%0d", offset));
+      get_status(status);
+      if (status[32] || status[34] || status[35])
+        error($sformatf("ABORT at R+%0d: STATUS after its answer reports run active %0d, waiting south %0d, north %0d", offset, status[32], status[34], status[35]));
+
+      // an unaborted run of two steps would have ended by now
+      while (cycle < accepted + 2 * STEP_CYCLES + 2 * RUN_EXTRA_CYCLES) @(negedge clk);
+      if (done_q.size() != 0) error($sformatf("ABORT at R+%0d: DONE for the aborted run", offset));
+      done_q.delete();
+      done_at.delete();
+      halo_quiet_from = NEVER;
+      expect_quiet($sformatf("ABORT at R+%0d", offset));
+    end
+  endtask
+
+  // One step of the microprogram in the program file. The other bank is loaded first and
+  // the banks are swapped by a one-word step, so the points that the program leaves alone
+  // are known. Halo rows are checked against the re-reads that the program asks for.
+  task automatic program_step(input string what, input bit other_bank);
+    logic [12:0] word;
+    int north_rows;
+    int south_halves;
+    longint accepted;
+    longint done_cycle;
+    if (other_bank) begin
+      for (int i = 0; i < TILES * TILE_WORDS; i++) shadow[i] = vectors[other_base + i];
+      load_all_tiles();
+      command(make_header(OP_UPROG, 0, 1'b0, 0, 0, {83'd0, 13'h1001}), ANS_ACK, "UPROG_WRITE strip 1, last");
+      halo_begin(0, 1'b0);
+      neighbours(NB_OFF, 0, 1'b0);
+      run_steps(1, accepted, done_cycle, 2000);
+    end
+
+    shadow_from_vectors(1'b0);
+    load_all_tiles();
+    write_config(1'b0);
+    north_rows = 0;
+    south_halves = 0;
+    for (int w = 0; w < program_words; w++) begin
+      word = vectors[program_base + w][12:0];
+      command(make_header(OP_UPROG, 0, 1'b0, w, 0, {83'd0, word}), ANS_ACK, "UPROG_WRITE");
+    end
+    for (int w = 0; w < program_words; w++) begin
+      word = vectors[program_base + w][12:0];
+      if (word[7:6] == 2'd2 && word[5]) north_rows++;
+      if (word[7:6] == 2'd1) south_halves++;
+      if (word[12]) break;
+    end
+
+    // the neighbours run the same program in step
+    halo_begin(1, 1'b1);
+    tx_gaps_ok = 1'b1;
+    tx_copies = '{north_rows, south_halves / 2};
+    neighbours(NB_MIRROR, 0, 1'b0);
+    nb_copies = '{south_halves / 2, north_rows};
+    run_steps(1, accepted, done_cycle, 4000);
+    wait_cycles(8);
+    halo_end_check(1, what);
+    $display("%s: one step in %0d cycles, row 31 sent %0d times and row 0 %0d times", what, done_cycle - accepted, north_rows, south_halves / 2);
+    check_expected_grids(what);
+    neighbours(NB_OFF, 0, 1'b0);
+    expect_quiet(what);
+  endtask
+
+  task automatic test_program_pairs();
+    string names [3];
+    names = '{"a", "b", "c"};
+    for (int n = 0; n < program_cases; n++) begin
+      read_program_vectors($sformatf("tb/vectors/cluster_program_%s.hex", names[n]));
+      power_on_reset();
+      program_step($sformatf("program (%s)", names[n]), 1'b1);
+    end
+  endtask
+
+  task automatic test_reread_north();
+    read_program_vectors("tb/vectors/cluster_reread.hex");
+    power_on_reset();
+    program_step("reread 2 on both words of strip 15", 1'b0);
+  endtask
+
+  // rst_n alone for 4 edges at each cycle of the done transfer, after a BIST that finds the
+  // stuck bit of +sram_stuck_*. Offsets count from the earliest edge at which done can rise:
+  // the third clk edge after the start level rises, then 5,127 active cycles.
+  task automatic test_done_reset();
+    string text;
+    int stuck_bit;
+    int stuck_value;
+    int stuck_address;
+    int expected_address;
+    logic [15:0] named;
+    longint origin;
+    int kept;
+    int cleared;
+    int first_kept;
+    int last_cleared;
+    power_on_reset();
+    if (!$value$plusargs("sram_stuck_inst=%s", text)) error("the done transfer run needs +sram_stuck_inst");
+    stuck_bit = 0;
+    stuck_value = 0;
+    stuck_address = -1;
+    void'($value$plusargs("sram_stuck_bit=%d", stuck_bit));
+    void'($value$plusargs("sram_stuck_value=%d", stuck_value));
+    void'($value$plusargs("sram_stuck_address=%d", stuck_address));
+    expected_address = march_first_fail(stuck_bit, stuck_value[0], stuck_address);
+    named = '0;
+    for (int m = 0; m < macro_count; m++) begin
+      named[m] = text_contains($sformatf("cluster_tb.dut.g_bank[%0d].g_macro[%0d].u_sram.u_macro", m / 2, m % 2), text);
+    end
+    if (named == '0) error($sformatf("+sram_stuck_inst=%s names no macro", text));
+
+    kept = 0;
+    cleared = 0;
+    first_kept = 1 << 30;
+    last_cleared = -(1 << 30);
+    for (int d = done_first; d <= done_last; d += done_stride) begin
+      tap_ir(IR_MBIST_START);
+      origin = update_ir_fall + 3 + 5127;
+      while (cycle < origin + d - 1) @(negedge clk);
+      rst_n = 1'b0;
+      wait_cycles(4);
+      rst_n = 1'b1;
+      wait_cycles(16);
+
+      // Only the tck side serves the read, and the clk side is idle after the reset, so clk
+      // stops during the read, which saves about a third of the run time.
+      clk_hold = 1'b1;
+      tap_ir(IR_MBIST_STATUS);
+      tap_dr(STATUS_LENGTH, '0);
+      clk_hold = 1'b0;
+      @(negedge clk);
+      if (tap_out[STATUS_LENGTH-1:0] === '0) begin
+        cleared++;
+        last_cleared = d;
+      end else begin
+        check_mbist_status(1'b1, named, expected_address, $sformatf("rst_n %0d cycles after done", d));
+        kept++;
+        if (d < first_kept) first_kept = d;
+      end
+      drop_answers_before(cycle);
+    end
+    if (last_cleared > first_kept) error($sformatf("MBIST_STATUS kept the result with rst_n at %0d cycles after done, but not at %0d", first_kept, last_cleared));
+    $display("rst_n %0d to %0d cycles after done, tck %0.0f ns: %0d reads of no result, %0d of the BIST's own result", done_first, done_last, tck_ns, cleared, kept);
+    expect_quiet("done transfer");
+  endtask
+
+  // rst_n for 4 edges with a STATUS presented, and the edges from the last low edge to its acceptance
+  task automatic reset_ready_delay(output int delay, input string what);
+    logic [127:0] answer;
+    longint post_cycle;
+    reset_with_post(4, make_header(OP_STATUS, 0, 1'b0, 0, 0, '0), post_cycle);
+    delay = int'(post_cycle - last_low_cycle);
+    drop_answers_before(first_low_cycle + 2);
+    expect_answer(ANS_STATUS, OP_STATUS, answer, what);
+    wait_cycles(4);
+  endtask
+
+  // Update-IR and Update-DR act at the falling edge of tck and hold while tck stays low
+  task automatic test_tap_update();
+    int functional_delay;
+    int delay;
+    power_on_reset();
+    reset_ready_delay(functional_delay, "STATUS after rst_n");
+    tap_ir(IR_BYPASS);
+
+    // MBIST_START with tck stopped in Update-IR
+    tap_ir_held(IR_MBIST_START);
+    wait_cycles(300);
+    check_status(0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, "tck stopped in Update-IR of MBIST_START");
+    tap_release();
+    wait_bist_idle(20000);
+    read_mbist_status(2);
+    if (tap_out[1:0] !== 2'b01) error($sformatf("MBIST_STATUS done/fail %b after a BIST started with tck stopped", tap_out[1:0]));
+
+    // the status of that BIST is cleared by the next MBIST_START, again with tck stopped
+    tap_ir_held(IR_MBIST_START);
+    wait_cycles(300);
+    check_status(0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, "tck stopped in Update-IR of MBIST_START from MBIST_STATUS");
+    tap_release();
+    read_mbist_status(STATUS_LENGTH);
+    check_mbist_zero("MBIST_STATUS while the second BIST runs");
+    wait_bist_idle(20000);
+    read_mbist_status(2);
+    if (tap_out[1:0] !== 2'b01) error($sformatf("MBIST_STATUS done/fail %b after the second BIST", tap_out[1:0]));
+
+    // test mode bypasses the reset synchronizer, which shows in the ready delay after rst_n
+    tap_ir(IR_TEST_MODE);
+    tap_dr_held(1'b1);
+    reset_bypassed = 1'b1;
+    wait_cycles(20);
+    reset_ready_delay(delay, "STATUS after rst_n in test mode");
+    if (delay >= functional_delay)
+      error($sformatf("with tck stopped in Update-DR of TEST_MODE = 1, the packet after rst_n was taken %0d edges after the last low edge, as outside test mode", delay));
+    $display("ready delay after rst_n: %0d edges, %0d in test mode", functional_delay, delay);
+    tap_release();
+    pulse_trst(tck_ns * 1.2);
+    tap_idle(2);
+    wait_cycles(8);
+    reset_bypassed = 1'b0;
+    reset_ready_delay(delay, "STATUS after rst_n once test mode is cleared");
+    if (delay != functional_delay) error($sformatf("after trst_n the packet after rst_n was taken %0d edges after the last low edge, expected %0d", delay, functional_delay));
+    expect_quiet("tap update");
+  endtask
+
   // main
 
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("tck_ns=%f", tck_ns));
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("vectors=%s", vector_path));
-    void'($value$plusargs("adder_vectors=%s", adder_vector_path));
-    fork
-      forever begin
-        #(period_ns * 0.5 * 1ns);
-        clk = ~clk;
-      end
-      begin
-        #(period_ns * 0.37 * 1ns + 0.2ns);
-        forever begin
-          #(tck_ns * 0.5 * 1ns);
-          tck = ~tck;
-        end
-      end
-    join_none
-    $display("test %s, clk %0.3f ns, tck %0.1f ns", test_name, period_ns, tck_ns);
+  task automatic run_test();
+    longint start;
+    start = cycle;
     case (test_name)
       "workload": begin
-        watchdog_cycles = 40000;
+        watchdog_cycles = cycle + 40000;
         test_workload();
       end
       "config": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = cycle + 60000;
         test_config();
       end
       "busy": begin
-        watchdog_cycles = 50000;
+        watchdog_cycles = cycle + 50000;
         test_busy();
       end
       "reset_packet": begin
-        watchdog_cycles = 20000;
+        watchdog_cycles = cycle + 20000;
         test_reset_packet();
       end
       "reset_run": begin
-        watchdog_cycles = 80000;
+        watchdog_cycles = cycle + 80000;
         test_reset_run();
       end
       "bist_reset": begin
-        watchdog_cycles = 160000;
+        watchdog_cycles = cycle + 160000;
         test_bist_reset();
       end
       "reset_both": begin
-        watchdog_cycles = 70000;
+        watchdog_cycles = cycle + 70000;
         test_reset_both();
       end
       "halo": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = cycle + 60000;
         test_halo();
       end
       "tap": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = cycle + 60000;
         test_tap();
       end
       "mbist": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = cycle + 60000;
         test_mbist();
       end
       "mbist_fault": begin
-        watchdog_cycles = 50000;
+        watchdog_cycles = cycle + 50000;
         test_mbist_fault();
       end
       "fixed": begin
-        watchdog_cycles = 30000;
+        watchdog_cycles = cycle + 30000;
         test_fixed();
+      end
+      "abort_slot": begin
+        watchdog_cycles = cycle + 80000;
+        test_abort_slot();
+      end
+      "program_pairs": begin
+        watchdog_cycles = cycle + 80000;
+        test_program_pairs();
+      end
+      "reread_north": begin
+        watchdog_cycles = cycle + 30000;
+        test_reread_north();
+      end
+      "done_reset": begin
+        watchdog_cycles = cycle + 40000 * (done_last - done_first + done_stride) / done_stride + 20000;
+        test_done_reset();
+      end
+      "tap_update": begin
+        watchdog_cycles = cycle + 60000;
+        test_tap_update();
       end
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
     expect_quiet("end");
-    $display("%s: %0d cycles", test_name, cycle);
+    $display("%s: %0d cycles", test_name, cycle - start);
+  endtask
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("tck_ns=%f", tck_ns));
+    void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("first=%d", done_first));
+    void'($value$plusargs("last=%d", done_last));
+    void'($value$plusargs("stride=%d", done_stride));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("vectors=%s", vector_path));
+    void'($value$plusargs("adder_vectors=%s", adder_vector_path));
+    fork
+      forever begin
+        #(period_ns * 0.5 * 1ns);
+        clk = clk_hold ? 1'b0 : ~clk;
+      end
+      begin
+        #(period_ns * 0.37 * 1ns + 0.2ns);
+        forever begin
+          #(tck_ns * 0.5 * 1ns);
+          tck = tck_hold ? 1'b0 : ~tck;
+        end
+      end
+    join_none
+    $display("test %s, clk %0.3f ns, tck %0.1f ns", test_list, period_ns, tck_ns);
+
+    // a run may name several tests, separated by commas, each from its own power-on reset
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_list.len(); i++) begin
+        if (i == test_list.len() || test_list[i] == ",") begin
+          test_name = test_list.substr(from, i - 1);
+          from = i + 1;
+          run_test();
+        end
+      end
+    end
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

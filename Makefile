@@ -23,8 +23,9 @@ include mk/cells.mk
 
 # continuous integration: model, benches, coverage and mutants at both levels, the tile
 # through global placement with its floorplan check, early sign-off of both. The three
-# branches run side by side on pinned threads (3 + 3 for the benches, 4 for the tile flow, 1
-# for the cluster's synthesis), each sign-off run in a folder of its own.
+# branches run side by side on pinned threads (3 for the tile's bench, 6 for the cluster's, whose
+# mutants run the MBIST reset sweeps, 4 for the tile flow, 1 for the cluster's synthesis), each
+# sign-off run in a folder of its own.
 test:
 	$(MAKE) --no-print-directory -j 4 -O model-test bench-tile bench-cluster ci-tile ci-cluster
 
@@ -47,7 +48,7 @@ bench-tile:
 	signoff run signoff/tile.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/tile-bench
 
 bench-cluster:
-	signoff run signoff/cluster.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/cluster-bench
+	signoff run signoff/cluster.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/cluster-bench
 
 # tile through global placement; the flow stops on an unconstrained endpoint,
 # an unmatched constraint, an illegal macro or an unconnected supply

@@ -64,7 +64,7 @@
       "+test=reset_packet,reset_run,reset_both +seed=7",
       "+test=bist_reset,mbist",
       "+test=halo,reread_north",
-      "+test=tap,tap_update",
+      "+test=tap,tap_update,bist_trst",
       "+test=fixed,program_pairs",
       "+test=mbist_fault +sram_stuck_inst=g_macro[1] +sram_stuck_bit=37 +sram_stuck_address=173",
       "+test=done_reset +first=0 +last=126 +sram_stuck_inst=g_macro[1] +sram_stuck_bit=37 +sram_stuck_address=173",

@@ -61,8 +61,9 @@ is kept in the README's results table and in the pending lists.
        cleared before the copy are dropped (D4); it is cleared only by
        ``trst_n`` or the next start.
      - cluster bench runs ``bist_reset`` (each reset alone in every cycle of
-       the start and done transfers, fault-free) and ``done_reset`` (``rst_n``
-       alone in every cycle of the done transfer with a stuck bit)
+       the start and done transfers, fault-free), ``done_reset`` (``rst_n``
+       alone in every cycle of the done transfer with a stuck bit) and
+       ``bist_trst`` (``trst_n`` or Test-Logic-Reset during a BIST)
    * - R5
      - One cluster's reset loses a row and both neighbours wait forever; a
        reset between the two beats of a value shifts every later value by
@@ -495,8 +496,9 @@ is kept in the README's results table and in the pending lists.
      - The mend of D1 to D5 came with no test of its own; the existing runs
        make no lead period or transmitter hold.
      - medium
-     - The five runs above. A program that changes strip after every word
-       (12 lead-outs and 12 lead-ins a step) is not among them.
+     - The five runs above. ``program_pairs`` also runs a program that
+       changes strip after every word (12 lead-outs and 12 lead-ins a step),
+       once whole and once ending at word 2.
      - cluster bench runs ``abort_slot`` to ``tap_update``
    * - V2
      - A flip-flop and a gate in the sequencer served only the banks'

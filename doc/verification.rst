@@ -113,7 +113,9 @@ test                    stimulus
                         reload and a clean run, with late neighbours after the
                         last two.
 ``bist_reset``          ``rst_n`` alone and ``trst_n`` alone in each cycle of the
-                        MBIST start transfer, in a BIST and around done.
+                        MBIST start transfer, in a BIST and around done. A
+                        ``trst_n`` 12 half ``tck`` periods before done must leave
+                        MBIST_STATUS clear.
 ``reset_both seed=7``   Random packets and TAP traffic, then both resets together
                         at a random point, in three rounds, then a run from the
                         reset values.
@@ -141,10 +143,14 @@ test                    stimulus
                         after a reset and a LOAD of every tile. STATUS after the
                         answer must show no run, no halo beat may leave after the
                         fifth edge after the ABORT, and no DONE may come.
-``program_pairs``       Vectors ``cluster_program_a`` to ``cluster_program_c``:
+``program_pairs``       Vectors ``cluster_program_a`` to ``cluster_program_e``:
                         the standard program with word 29 = 0x092F, words 0 to 2
                         = 0x0003, 0x0003, 0x1005, and words 0 and 1 = 0x0002,
-                        0x1009. The other bank is loaded and made current by a
+                        0x1009. In the last two, words 0 to 23 change strip at
+                        every word (word ``2j`` strip ``j + 1``, word ``2j + 1``
+                        strip ``(j + 1) mod 12 + 1``), which takes 24 lead
+                        periods, and in ``cluster_program_e`` word 2 has ``last``
+                        set. The other bank is loaded and made current by a
                         one-word step before the step's own LOAD, so every word
                         that is read back is checked, computed or kept.
 ``reread_north``        Vectors ``cluster_reread``: word 29 = 0x08AF, so both
@@ -167,6 +173,11 @@ test                    stimulus
                         in Update-DR must take effect, which shows as a packet
                         taken 2 edges sooner after ``rst_n``, since the reset
                         synchronizer is bypassed.
+``bist_trst``           ``trst_n``, and then Test-Logic-Reset by ``tap_tms``,
+                        about 1,000 cycles into a BIST. STATUS must still show
+                        BIST active, and after it ends all 146 bits of
+                        MBIST_STATUS must read 0. A BIST with neither reset must
+                        then report done without a fail.
 ======================  ==========================================================
 
 A run may name several tests, separated by commas, each started from a
@@ -191,10 +202,10 @@ cluster's runs, with their approximate times on one thread of this machine:
      - 4.3
    * - ``halo,reread_north``
      - 2.0
-   * - ``tap,tap_update``
-     - 1.8
+   * - ``tap,tap_update,bist_trst``
+     - 2.9
    * - ``fixed,program_pairs``
-     - 2.7
+     - 3.8
    * - ``mbist_fault`` (bit 37 of word 173 at 0 in bank 1 of every tile)
      - 1.0
    * - ``done_reset`` (0 to 126, the same fault)
@@ -290,6 +301,13 @@ the survivors of the three cluster runs can be compared.
      - 98.5% (450 of 457)
      - 28 of 30 (93.3%)
      - 20 of 20 (100%)
+   * - ``signoff run signoff/cluster.toml -j 3 --only
+       lock,design,bench,coverage,mutants --out build/signoff/mut``, with
+       ``bist_trst`` and ``cluster_program_d`` and ``_e``
+     - 99.6% (910 of 914)
+     - 98.5% (450 of 457)
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
 
 The fault run of the fourth row faulted bit 37 at 1. It was then changed to a
 stuck-at-0 bit, so that the run's name fits in the command's 100 characters,
@@ -297,22 +315,25 @@ and the bench alone was run again on it (``signoff run signoff/cluster.toml
 -j 2 --only bench --out build/verif_bist/bench_v0``, 16 of 16 items). Coverage
 and mutants were not run again for that change.
 
-The last row runs the fault run with the stuck-at-0 bit, and its three
+The fifth row runs the fault run with the stuck-at-0 bit, and its three
 survivors are the three cluster survivors of the row before it, at the same
 lines; the cluster's lines not reached are ``katla_cfg`` lines 293 and 294.
 
-The last row took 29 minutes on a shared machine, 1,733 s of it for the
+The sixth row took 29 minutes on a shared machine, 1,733 s of it for the
 mutants, because each of the 14 mutants that pass the fast runs also runs the
 ``done_reset`` sweep. Its survivors are the read-back tags of bank 7
-(``rtl/katla_bank.sv:155``, the line 154 argued below) and the TAP's status
-armed flag stuck at 1 (``rtl/katla_tap.sv:166``). The second shows after a
-``trst_n`` during a BIST, whose result must not be reported, but the
-``trst_n`` cases of ``bist_reset`` accept a clean result there.
+(``rtl/katla_bank.sv:155``) and the TAP's status armed flag stuck at 1
+(``rtl/katla_tap.sv:166``). The second shows after a ``trst_n`` during a
+BIST, whose result must not be reported, and the run
+``tap,tap_update,bist_trst`` catches it in the last row. The last row took
+922 s, and its one survivor is the read-back tag of bank 7
+(``rtl/katla_bank.sv:156``), argued below.
 
 The bench check passed in every run that includes it (15 of 15 items at the
 tile, 16 of 16 at the cluster), with ``FIGURE tile_latency_cycles`` 15 and
 ``FIGURE updates_per_cycle`` 6.1502. The twelve cluster runs of the last run
-take 29.8 s of simulation together. The branches not reached are the
+take 120 s of simulation together, 99 s of it in the three ``done_reset``
+runs. The branches not reached are the
 test-mode arms of the reset selection in ``katla_tile`` (line 91) and
 ``katla_reset_sync`` (line 22), which no run drives, and five in
 ``katla_cfg`` (lines 200, 266, 267, 288 and 293 since the state register's
@@ -353,7 +374,7 @@ ports, and each is argued from the rule that makes it equivalent.
        least five edges apart, the next ``ctl_start`` after ``ctl_abort``
        comes at the fifth edge or later, and a reset lasts at least 4
        edges, so both samples always hold the same group.
-   * - ``rtl/katla_bank.sv:154`` (cluster, bank 7)
+   * - ``rtl/katla_bank.sv:156`` (cluster, bank 7)
      - The read-back tags are set instead of cleared in reset.
      - Equivalent. The tags leave the pipeline within three edges after
        the reset ends, and ``readback_valid`` is used only in the parser's

@@ -550,6 +550,12 @@ def cluster_case(rng, kind):
     return words
 
 
+# strips 1 to 12 with the two halves of a strip in different words
+ALTERNATE_WORDS = {}
+for j in range(12):
+    ALTERNATE_WORDS[2 * j] = j + 1
+    ALTERNATE_WORDS[2 * j + 1] = (j + 1) % 12 + 1
+
 # Programs whose pairs 3 and 4 of a strip do not follow each other directly, and one
 # that sends row 31 twice. Words not listed keep the standard program.
 PROGRAM_CASES = {
@@ -557,6 +563,8 @@ PROGRAM_CASES = {
     "program_b": {0: 0x0003, 1: 0x0003, 2: 0x1005},
     "program_c": {0: 0x0002, 1: 0x1009},
     "reread": {29: 0x08AF},
+    "program_d": ALTERNATE_WORDS,
+    "program_e": {**ALTERNATE_WORDS, 2: 0x1002},
 }
 
 

@@ -415,6 +415,19 @@ def test_program_points():
         km.program_points([0x1000])
 
 
+def test_alternate_program_covers_the_grid():
+    everything = {(r, c) for r in range(km.ROWS) for c in range(km.COLUMNS)}
+    program = km.standard_program()
+    for index, word in gen_vectors.ALTERNATE_WORDS.items():
+        program[index] = word
+    assert program[0:4] == [0x0001, 0x0002, 0x0002, 0x0003] and program[22:24] == [0x000C, 0x0001]
+    assert km.program_points(program) == everything
+    program[2] = 0x1002
+    points = km.program_points(program)
+    assert len(points) == 2 * 8 + 2 * 16
+    assert (2, 7) in points and (2, 8) not in points and (5, 15) in points
+
+
 def test_program_vectors_keep_the_other_bank(tmp_path):
     gen_vectors.generate(tmp_path)
     words = [int(line, 16) for line in (tmp_path / "cluster_program_c.hex").read_text().splitlines()[1:]]

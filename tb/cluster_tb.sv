@@ -150,7 +150,7 @@ module cluster_tb;
   int cut_cases = 2;
   int reset_rounds = 3;
   int abort_cases = 32;
-  int program_cases = 3;
+  int program_cases = 5;
   int done_first = 0;
   int done_last = 252;
   int done_stride = 1;
@@ -2218,6 +2218,7 @@ module cluster_tb;
       read_mbist_status(2);
       if (tap_out[1] || (!tap_out[0] && tap_out[STATUS_LENGTH-1:0] !== '0))
         error($sformatf("trst_n %0d half tck periods from done: inconsistent MBIST_STATUS %h", offsets[k], tap_out[STATUS_LENGTH-1:0]));
+      if (offsets[k] < -6) check_mbist_zero($sformatf("trst_n %0d half tck periods before done", -offsets[k]));
       $display("trst_n %0d half tck periods from done: MBIST_STATUS done %0d", offsets[k], tap_out[0]);
     end
 
@@ -2920,8 +2921,8 @@ module cluster_tb;
   endtask
 
   task automatic test_program_pairs();
-    string names [3];
-    names = '{"a", "b", "c"};
+    string names [5];
+    names = '{"a", "b", "c", "d", "e"};
     for (int n = 0; n < program_cases; n++) begin
       read_program_vectors($sformatf("tb/vectors/cluster_program_%s.hex", names[n]));
       power_on_reset();
@@ -3058,6 +3059,37 @@ module cluster_tb;
     expect_quiet("tap update");
   endtask
 
+  // trst_n, then Test-Logic-Reset by tms, each in the middle of a BIST, which goes on but
+  // must not be reported, then a BIST with neither
+  task automatic test_bist_trst();
+    string what;
+    power_on_reset();
+    for (int kind = 0; kind < 3; kind++) begin
+      what = kind == 0 ? "trst_n during BIST" : (kind == 1 ? "Test-Logic-Reset during BIST" : "BIST after both");
+      tap_ir(IR_MBIST_START);
+      wait_cycles(1000);
+      if (kind == 0) begin
+        pulse_trst(60.0);
+        tap_idle(1);
+      end else if (kind == 1) begin
+        tap_reset_by_tms();
+      end
+      check_status(-1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, what);
+      wait_bist_idle(20000);
+      wait_cycles(200);
+
+      // clk is idle, so it stops during the read
+      clk_hold = 1'b1;
+      tap_ir(IR_MBIST_STATUS);
+      tap_dr(STATUS_LENGTH, '0);
+      clk_hold = 1'b0;
+      @(negedge clk);
+      if (kind < 2) check_mbist_zero(what);
+      else check_mbist_status(1'b1, 16'h0000, 0, what);
+    end
+    expect_quiet("bist trst");
+  endtask
+
   // main
 
   task automatic run_test();
@@ -3131,6 +3163,10 @@ module cluster_tb;
       "tap_update": begin
         watchdog_cycles = cycle + 60000;
         test_tap_update();
+      end
+      "bist_trst": begin
+        watchdog_cycles = cycle + 40000;
+        test_bist_trst();
       end
       default: error($sformatf("unknown test %s", test_name));
     endcase

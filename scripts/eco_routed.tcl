@@ -347,7 +347,10 @@ foreach net $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
-set route_args [list -output_drc $::env(ECO_REPORTS)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+# ECO_ROUTE_END_ITERATION bounds the router's rounds as the level's own detailed route does
+set route_end 64
+if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} { set route_end $::env(ECO_ROUTE_END_ITERATION) }
+set route_args [list -output_drc $::env(ECO_REPORTS)/6_eco_drc.rpt -droute_end_iter $route_end -verbose 1]
 
 # A pin beside a new cell can lose its access point on a net that was not touched (DRT-1231).
 # The nets of the named pin's cell and of every cell within 3 um of it are then routed again, up

@@ -61,7 +61,7 @@ eco: $(RESULTS)/6_final.odb
 	  ECO_POST_TCL=scripts/hold_delay_cells.tcl ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R ECO_HOLD_TARGET=$(ECO_HOLD_MARGIN) \
 	  ECO_DRC_REPORT=$(WORK)/reports/asap7/cluster/base/5_route_drc.rpt \
 	  ECO_REPORTS=$(WORK)/reports/asap7/cluster/eco \
-	  ECO_MACRO_INPUT_SLEW=$(ECO_MACRO_INPUT_SLEW) ECO_MACRO_INPUT_BUFFER=BUFx4_ASAP7_75t_R \
+	  ECO_MACRO_INPUT_SLEW=$(ECO_MACRO_INPUT_SLEW) ECO_MACRO_INPUT_BUFFER=BUFx4_ASAP7_75t_R ECO_ROUTE_END_ITERATION=8 \
 	  $(ORFS) run RUN_SCRIPT=scripts/eco_routed.tcl RUN_LOG_NAME_STEM=6_eco \
 	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  SLEW_MARGIN=$(ECO_ELECTRICAL_MARGIN) CAP_MARGIN=$(ECO_ELECTRICAL_MARGIN)

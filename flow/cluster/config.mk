@@ -106,6 +106,10 @@ export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_repair.tcl
 export GRT_HOLD_ITERATIONS = 30
+# Detailed routing stops after 8 rounds. In make-signoff-5 the router reached 141 markers at the
+# pin edge of bank 1's second macro by round 9 and then cleared about one a round at 10 to 16
+# minutes each; the ECO stage routes the marked nets again.
+export DETAILED_ROUTE_END_ITERATION = 8
 # placement keeps the floorplan's layer margins; global routing takes its own
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_layers.tcl
 export PRE_FINAL_REPORT_TCL = $(HOOKS)/layer_rc.tcl

@@ -205,7 +205,7 @@ puts "macros: [llength $macros], [dict get $band_count south] in the south band,
 
 # Channels carry repeaters only: every cell of the top's logic stands in a band. Cells that the
 # flow adds after placement (clock tree, repair and hold buffers, fill) may stand in a channel.
-set added {^(clkbuf_|clkload|clkinv|clk_spine_|clk_band|delaybuf_|place[0-9]|wire[0-9]|max_cap|max_length|fanout|split|rebuffer|input[0-9]|output[0-9]|load_slew|clone|hold[0-9]|TAP_|PHY_|FILLER|DECAP|TIE)}
+set added {^(clkbuf_|clkload|clkinv|clk_spine_|clk_band|delaybuf_|place[0-9]|wire[0-9]|max_cap|max_length|fanout|split|rebuffer|input[0-9]|output[0-9]|load_slew|clone|hold[0-9]|macro_input_buffer|TAP_|PHY_|FILLER|DECAP|TIE)}
 set outside {}
 set logic 0
 foreach inst [$block getInsts] {

@@ -87,7 +87,7 @@ commit `2a27d04` (their targets are in that commit's
 | cluster port registers on the new clock tree (own check, routed) | spread at most 62.5 ps | pass: 32.9 ps at SS, 24.8 ps at TT, 22.0 ps at FF, every mode | `make-signoff-4` (final database) |
 | cluster hold cells | - | 2,379 in the final database, none added by the ECO stage (2,314 in `make-signoff-3`; 3,491 over the retired stages) | `make-signoff-4`, `correlation-1` |
 | detailed route time | - | tile 41.0 min on 14 threads (60 on 8, 156 before); cluster 65.7 min on 14 threads, clean after 7 rounds (83.4 min in `make-signoff-3`), and 52.8 min for the ECO stage's route of 35 nets, which redraws the whole die | `make-signoff-4`, `make-signoff-3` |
-| CI (`make test`) | 20 min aim | 16.8 min in a fresh clone with an empty HOME | dry run of `.ci/run` |
+| CI (`make test`) | 20 min aim | 15.1 min in a fresh clone with an empty HOME at commit `f5d36d6` (run at low priority beside the cluster's detailed route; the cluster's mutants take 14.9 min of it, since they run the MBIST reset sweeps) | dry run of `.ci/run` |
 | tile outline | 1.4 wide for 1 tall | core 94.88 by 67.77 um (1.400), held since `tile-route-2` | own floorplan check |
 | cluster outline | two rows of four, channels at most 12 um | 448.0 by 243.6 um, widest channel 12.000 um | own cluster floorplan check |
 | tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode (0.0 ps is a lockup latch borrowing; flop to flop +87.7 ps at SS in func), hold +8.8 ps at FF | `tile-signoff-7`, `make-signoff-4` (the same figures) |
@@ -106,8 +106,8 @@ commit `2a27d04` (their targets are in that commit's
 | static IR drop | tile 0.3%, cluster 2.1% | tile 0.172% (0.095% before the M5 straps were halved), cluster 0.791% (VSS; VDD 0.532%) | `make-signoff-4` |
 | IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.172% + 0.791%) = 1.204%, pass | own checks (`make-signoff-4`) |
 | flat timing across the hierarchy (own check) | 0 | **FAIL** at SS in func, capture and bist: setup -10.5 ps on the two configuration-unit endpoints that sign-off names; the reset path into tile 0 that failed in `make-signoff-3` (-1.0 ps) is no longer among the 20 worst endpoints (the 20th +22.4 ps); hold +2.4 ps at FF (tile 5 to bank 5 write data); chain hops (R8) met in shift; capture-mode hops set false after their trace | own checks (`make-signoff-4`) |
-| mutants caught | 26 of 30, 14 of 20 | tile 29 and 20, cluster 28 and 19 | signoff `mutants` (doc/verification.rst) |
-| coverage, lines and branches | 90% | tile 100% and 99.1%, cluster 99.8% (890 of 892) and 98.4% | signoff `coverage` |
+| mutants caught | 26 of 30, 14 of 20 | tile 29 and 20, cluster 29 and 20 | signoff `mutants` (doc/verification.rst) |
+| coverage, lines and branches | 90% | tile 100% and 99.1%, cluster 99.6% (910 of 914) and 98.5% (450 of 457) | signoff `coverage` |
 
 Figures that involve the macros rest on the platform's `fakeram_256x64`
 views, which are typical-only and have no power model, and are estimates.

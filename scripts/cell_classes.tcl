@@ -167,6 +167,7 @@ set repair_patterns {
   {split loads (split)} {^split\d*$}
   {rebuffering (rebuffer)} {^rebuffer\d+$}
   {gate clones (clone)} {^clone_?\d+$}
+  {ECO macro input buffers (macro_input_buffer)} {^macro_input_buffer\d+$}
 }
 
 proc match {patterns name} {

@@ -468,3 +468,21 @@ the run did not reach the stage that gives the figure.
      - 0
      - tile 0; cluster 0 after 7 rounds and after the ECO stage; sign-off drc, lvs and routing pass
      - tile 4,078.3; cluster 4,535.7
+   * - ``bench-defects-1``
+     - cluster RTL and bench
+     - five defects seen at the ports, a test for each failing before the mend (sequencer, TAP); bench 16 of 16, mutants 29 of 30
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``make-signoff-5``
+     - tile and cluster, mended RTL
+     - new layout of both levels: tile SIGNOFF PASS (unchanged figures); cluster detailed route stalled at bank 1's second macro (141 markers), now stopped after 8 rounds; ECO stage with macro-input buffers; cluster SIGNOFF FAIL on routing and lvs (122 markers), slack and electrical pass; own checks pass after three mended check inputs
+     - cluster +57.8 (global route), +83.7 routed (ECO reading), +81.6 (sign-off)
+     - 0
+     - cluster +15.0 (global route), +5.4 (ECO reading), +4.8 (sign-off)
+     - 0
+     - tile 0; cluster 141 after 8 rounds, 122 after the ECO stage
+     - tile 4,078.3; cluster 4,553.0

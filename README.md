@@ -13,38 +13,34 @@ TAP. The chip carries 48 copies of the cluster.
 ![routed tile](doc/images/tile_routed.png)
 
 The routed tile of run `tile-route-3` (its final database; `make-signoff-1`
-to `make-signoff-4` rebuilt the same database), with cells coloured by unit:
+to `make-signoff-5` rebuilt the same database), with cells coloured by unit:
 the four elements in the middle and east, the halo units in the west third.
 
 ![routed cluster](doc/images/cluster_routed.png)
 
-The routed cluster of run `make-signoff-4` (its final database, after the
-ECO stage; not signed off), tiles and macros as boxes and the top's cells coloured by unit,
+The routed cluster of run `make-signoff-5` (its final database, after the
+ECO stage; not signed off: 122 router markers at bank 1's second macro), tiles and macros as boxes and the top's cells coloured by unit,
 clock and hold cells in their own colours: the configuration unit and the
 sequencer crowd the south band's middle. The cluster after global routing in
 `make-signoff-1` is in `doc/images/cluster_placed.png`.
 
-**Status.** The flow was reworked after commit `3f4630c` to close at the
-cause. One `make signoff` from a clean checkout (`make-signoff-3`, commit
-`0c4820a`) rebuilt both levels and signed both off: the tile SIGNOFF PASS (27
-checks) and the cluster SIGNOFF PASS (29 checks), setup +25.8 ps at SS and
-hold +9.8 ps at FF in every mode, with one own check failing (flat timing in
-capture at SS, -1.0 ps on a reset path into tile 0). That miss came from the
-tiles' views, whose constraints are single values for a sharp edge while the
-cluster drove 606 tile inputs above 100 ps (`view-limit-1`); the views now
-put a 120 ps slew limit on every data input. The current scripts (commit
-`3f94d8c`, with the views' limit and the clock nets' names of `153b2d7`) ran
-as `make-signoff-4`: the tile SIGNOFF PASS again with the same figures, the
-cluster **SIGNOFF FAIL** on two items, setup -10.5 ps at SS in func, capture
-and bist on two configuration-unit paths (`u_cfg/tile_q[2]` to `beat_q`,
-through nine long-wire buffers), and slew on 2 tile inputs 1% and 6% over the
-new limit; hold +6.7 ps at FF. The flat check agrees with sign-off (-10.5 ps)
-and no longer fails on the reset path. The ECO stage saw both kinds of miss
-and repaired them on its own reading, but its route redraws the whole die
-(52.8 min), which moved the setup path, and its design repair left the two
-nets. The run took 5 h 3 min (see its record). So the cluster at the current
-commit is not signed off; the last signed-off cluster is `make-signoff-3`'s.
-Release 1.0 is not made. The signoff pending list is empty.
+**Status.** The cluster's RTL was mended after freeze (see RTL freeze) and
+both levels were laid out again in `make-signoff-5` (commits `0cc8be6` for
+the tile, `398f070` to `d32e4ae` for the cluster; see its record). The tile
+is **SIGNOFF PASS** (27 checks, the same figures as before). The cluster is
+**SIGNOFF FAIL** on two items, routing and LVS, both from 122 router markers
+over and beside bank 1's second macro, where detailed routing stalled (141
+markers after 8 rounds) and the ECO stage's route left 122; they stand in
+`signoff/pending`. Every other cluster check passes: setup +81.6 ps at SS
+and hold +4.8 ps at FF in every mode, no pin over a slew or capacitance
+limit (the ECO stage now buffers tile inputs whose routed slew is over 114
+ps), clocks, IR 0.791%, bench, coverage, mutants and gate-level simulation.
+Every own check passes on the final databases, three of them after their
+inputs were brought to the new design (the floorplan check's list of repeaters,
+the scan chain definition, the cell classes). So neither the cluster at the
+current commit nor `make-signoff-4` is signed off; the last signed-off
+cluster is `make-signoff-3`'s (commit `0c4820a`, RTL before the mend).
+Release 1.0 is not made.
 
 ## RTL freeze
 
@@ -81,31 +77,31 @@ commit `2a27d04` (their targets are in that commit's
 | tile latency, input to output register | at most 16 cycles | 15 | signoff `bench`, `tile-signoff-7` |
 | bank loop, read address to macro write | at most 26 cycles | 22 (asserted in `katla_bank`) | signoff `bench`, cluster bench |
 | tile cells | planned 26,000, ceiling 52,000 | 26,146 synthesized, 28,101 placed with taps and buffers | `tile-signoff-7` |
-| top cells | planned 18,000, ceiling 36,000 | 25,009 synthesized (24,985 in sign-off's count), 31,531 logic cells in the final database (30,596 in `make-signoff-3`) | `make-signoff-4` |
+| top cells | planned 18,000, ceiling 36,000 | 25,088 synthesized (25,064 in sign-off's count), 31,756 logic cells in the final database | `make-signoff-5` |
 | tile utilization | 60% | 63.8% routed | `tile-signoff-7` |
-| outline (locked goals) | tile 6,700 to 6,850 um2, cluster at most 110,000 um2 | tile 6,785.9 um2, cluster 109,162.1 um2 | `make-signoff-4` |
-| cluster port registers on the new clock tree (own check, routed) | spread at most 62.5 ps | pass: 32.9 ps at SS, 24.8 ps at TT, 22.0 ps at FF, every mode | `make-signoff-4` (final database) |
-| cluster hold cells | - | 2,379 in the final database, none added by the ECO stage (2,314 in `make-signoff-3`; 3,491 over the retired stages) | `make-signoff-4`, `correlation-1` |
-| detailed route time | - | tile 41.0 min on 14 threads (60 on 8, 156 before); cluster 65.7 min on 14 threads, clean after 7 rounds (83.4 min in `make-signoff-3`), and 52.8 min for the ECO stage's route of 35 nets, which redraws the whole die | `make-signoff-4`, `make-signoff-3` |
+| outline (locked goals) | tile 6,700 to 6,850 um2, cluster at most 110,000 um2 | tile 6,785.9 um2, cluster 109,162.1 um2 | `make-signoff-5` |
+| cluster port registers on the new clock tree (own check, routed) | spread at most 62.5 ps | pass: 28.7 ps at SS, 23.2 ps at TT, 20.5 ps at FF, every mode | `make-signoff-5` (final database) |
+| cluster hold cells | - | 2,351 in the final database, 4 of them added by the ECO stage | `make-signoff-5` |
+| detailed route time | - | tile 41.0 min on 14 threads (`make-signoff-4`; the same database in `make-signoff-5`); cluster 46.9 min for 8 rounds, stopped there since `make-signoff-5` because the router stalled at bank 1's second macro (141 markers), and 37.7 min for the ECO stage's route | `make-signoff-5` |
 | CI (`make test`) | 20 min aim | 15.1 min in a fresh clone with an empty HOME at commit `f5d36d6` (run at low priority beside the cluster's detailed route; the cluster's mutants take 14.9 min of it, since they run the MBIST reset sweeps) | dry run of `.ci/run` |
 | tile outline | 1.4 wide for 1 tall | core 94.88 by 67.77 um (1.400), held since `tile-route-2` | own floorplan check |
 | cluster outline | two rows of four, channels at most 12 um | 448.0 by 243.6 um, widest channel 12.000 um | own cluster floorplan check |
-| tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode (0.0 ps is a lockup latch borrowing; flop to flop +87.7 ps at SS in func), hold +8.8 ps at FF | `tile-signoff-7`, `make-signoff-4` (the same figures) |
-| cluster sign-off slack, four modes | 0 | **SIGNOFF FAIL** at the current commit: setup -10.5 ps at SS in func, capture and bist (2 configuration-unit endpoints, `u_cfg/tile_q[2]` to `u_cfg/beat_q[61]`), +843.6 ps in shift; hold +6.7 ps at FF in every mode (aim +5 ps). `make-signoff-3` (commit `0c4820a`) passed: setup +25.8 ps, hold +9.8 ps | `make-signoff-4`, `make-signoff-3` |
-| cluster clocks | sign-off's bars | port skew in func 17.3 ps at SS, 13.2 ps at TT, 11.0 ps at FF against 62.5 ps (44.8 ps in shift against 500 ps); clock-pin slew 39.4 ps at TT against 60 ps | `make-signoff-4` |
-| routing | no overflow, clean | tile 0 markers after 5 rounds; cluster 0 overflow, 0 markers after 7 rounds and after the ECO stage's 5; sign-off routing 6 of 6 | `make-signoff-4` |
-| DRC and LVS | clean | tile pass; cluster LVS pass, DRC pass on 225 of the die's 1,125 windows | `make-signoff-4` |
+| tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode (0.0 ps is a lockup latch borrowing; flop to flop +87.7 ps at SS in func), hold +8.8 ps at FF | `tile-signoff-7`, `make-signoff-5` (the same figures) |
+| cluster sign-off slack, four modes | 0 | setup +81.6 ps at SS in func, capture and bist, +845.6 ps in shift; hold +4.8 ps at FF in every mode (aim +5 ps) | `make-signoff-5` |
+| cluster clocks | sign-off's bars | clocks 32 of 32 pass; clock-pin slew 21.9 ps | `make-signoff-5` |
+| routing | no overflow, clean | tile 0 markers; cluster 0 overflow, **122 markers** after the ECO stage (sign-off routing 4 of 17, pending) | `make-signoff-5` |
+| DRC and LVS | clean | tile pass; cluster DRC pass, **LVS 6 of 7** (18 shorts from the router's markers, pending) | `make-signoff-5` |
 | tile clock | slew within sign-off's bar | skew 38.9 ps, port skew 22.8 ps, clock-pin slew 18.9 ps | `tile-signoff-7` |
 | tile port registers (own check) | spread at most 62.5 ps | pass at every corner and mode (21.0 ps at the slow corner) | `own-checks-7` |
-| SLVT share | at most 35% of cells | tile 25.8%, cluster 15.4% (final databases) | own checks (`make-signoff-4`) |
-| scan chains | 12, lengths within 2% | tile 385 to 386 flops; cluster 3,476 to 3,486 (0.29%) | own checks (`make-signoff-4`) |
-| scan shift simulation | every chain | pass on the tile's and the cluster's final netlists, the cluster with its test-mode synchronizer held on | own checks (`make-signoff-4`) |
-| memory BIST simulation | clean and faulty, every macro | pass on the cluster's final netlist (R3, R4) | own checks (`make-signoff-4`) |
-| four-state reset simulation | no control output unknown | tile pass (19 outputs); cluster pass (31 outputs) on the final netlists | own checks (`make-signoff-4`) |
-| power at the sweep | - | tile 9.79 mW, cluster 190.5 mW (the eight tiles at 9.787 mW each and the macros' estimate in it) | `make-signoff-4` |
-| static IR drop | tile 0.3%, cluster 2.1% | tile 0.172% (0.095% before the M5 straps were halved), cluster 0.791% (VSS; VDD 0.532%) | `make-signoff-4` |
-| IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.172% + 0.791%) = 1.204%, pass | own checks (`make-signoff-4`) |
-| flat timing across the hierarchy (own check) | 0 | **FAIL** at SS in func, capture and bist: setup -10.5 ps on the two configuration-unit endpoints that sign-off names; the reset path into tile 0 that failed in `make-signoff-3` (-1.0 ps) is no longer among the 20 worst endpoints (the 20th +22.4 ps); hold +2.4 ps at FF (tile 5 to bank 5 write data); chain hops (R8) met in shift; capture-mode hops set false after their trace | own checks (`make-signoff-4`) |
+| SLVT share | at most 35% of cells | pass at both levels (final databases) | own checks (`make-signoff-5`) |
+| scan chains | 12, lengths within 2% | tile 385 to 386 flops; cluster 3,476 to 3,486 (0.29%) | own checks (`make-signoff-5`) |
+| scan shift simulation | every chain | pass on the tile's and the cluster's final netlists | own checks (`make-signoff-5`) |
+| memory BIST simulation | clean and faulty, every macro | pass on the cluster's final netlist (R3, R4, D4) | own checks (`make-signoff-5`) |
+| four-state reset simulation | no control output unknown | pass at both levels on the final netlists | own checks (`make-signoff-5`) |
+| power at the sweep | - | tile 9.79 mW, cluster 190.45 mW | `make-signoff-5` |
+| static IR drop | tile 0.3%, cluster 2.1% | tile 0.172%, cluster 0.791% | `make-signoff-5` |
+| IR drop at 1.25 times the power (own check) | 3.0% | 1.25 x (0.172% + 0.791%) = 1.204%, pass | own checks (`make-signoff-5`) |
+| flat timing across the hierarchy (own check) | 0 | pass in every mode: setup +81.6 ps at SS, hold +0.7 ps at FF in func (typical-only SRAM view, an estimate) | own checks (`make-signoff-5`) |
 | mutants caught | 26 of 30, 14 of 20 | tile 29 and 20, cluster 29 and 20 | signoff `mutants` (doc/verification.rst) |
 | coverage, lines and branches | 90% | tile 100% and 99.1%, cluster 99.6% (910 of 914) and 98.5% (450 of 457) | signoff `coverage` |
 
@@ -143,21 +139,21 @@ seen to fail on (`make test-own-checks`):
 
 | check | script or target | last result |
 | --- | --- | --- |
-| tile floorplan, utilization and scan rules | `scripts/check_floorplan.tcl` | pass on the final database of `make-signoff-4` (63.8%, aspect 1.400) |
-| cluster floorplan, bands (every logic cell in a band), halo registers (R9), ports, chains and lengths | `make check-cluster-floorplan` | pass on the final database of `make-signoff-4` (12 chains, 3,476 to 3,486 flops) |
-| scan chain definition for hand-off | `make scan-chain-def` (`doc/scan_chains.rst`) | pass in `make-signoff-4` (the file written from the placed database of `view-limit-1`, which stitched the chains as the run did) |
-| scan shift through every chain | `make check-scan` | pass on the tile's and the cluster's final netlists of `make-signoff-4` (the cluster's test-mode synchronizer held on, as in sign-off's shift mode; without it 12 of 12 chains stop at the first tile) |
+| tile floorplan, utilization and scan rules | `scripts/check_floorplan.tcl` | pass on the final database of `make-signoff-5` (63.8%, aspect 1.400) |
+| cluster floorplan, bands (every logic cell in a band), halo registers (R9), ports, chains and lengths | `make check-cluster-floorplan` | pass on the final database of `make-signoff-5` (12 chains, 3,476 to 3,486 flops) |
+| scan chain definition for hand-off | `make scan-chain-def` (`doc/scan_chains.rst`) | pass in `make-signoff-5` after the file was regenerated from its final database (the mended RTL changes the chains); the committed file was the earlier design's and failed in the run |
+| scan shift through every chain | `make check-scan` | pass on the tile's and the cluster's final netlists of `make-signoff-5` (the cluster's test-mode synchronizer held on, as in sign-off's shift mode; without it 12 of 12 chains stop at the first tile) |
 | four-state reset simulation (Icarus) | `make check-reset`, `scripts/sim_reset_4state.sh` | pass on both final netlists (19 and 31 control outputs) |
-| MBIST on the cluster netlist, clean and with a fault (R3, R4) | `make check-bist` | pass on the cluster's final netlist of `make-signoff-4` |
-| flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | **FAIL** in `make-signoff-4` at SS in func, capture and bist: setup -10.5 ps on `u_cfg/tile_q[2]` to `u_cfg/beat_q[61]`, as sign-off; hold +2.4 ps at FF; in `make-signoff-3` it failed in capture only, -1.0 ps on a reset path into tile 0, which the views' input slew limit removed (`view-limit-1`); the hops into the tiles' scan_in latches are set false in capture only after the check traces each latch to SI pins alone with SE held at 0 |
-| SLVT share at each level | `scripts/check_slvt.tcl` | tile 25.8%, cluster 15.4% (`make-signoff-4`) |
-| clock insertion and skew at the port registers | `check-clocks` of each level's flow | tile pass at every corner and mode; cluster pass at every corner and mode on `make-signoff-4`'s final database (32.9, 24.8 and 22.0 ps at SS, TT and FF against 62.5 ps) |
-| static drop at 1.25 times the sweep power (R7) | `scripts/check_ir_margin.py` | 1.25 x (0.172% + 0.791%) = 1.204%, pass (`make-signoff-4`) |
-| cells added after synthesis, by class | `make report-cells-tile`, `report-cells-cluster` (`scripts/cell_classes.tcl`) | tile 26,146 synthesized to 28,093; cluster 25,009 to 31,531: clock tree 1,377, repair 5,317, hold 2,379 (`make-signoff-4`; 30,596 in `make-signoff-3`) |
-| tile flop-to-flop setup beside the latches' borrowing | `make report-reg2reg-tile` | +87.7 ps at SS in func (`tile-signoff-7`); pass in `make-signoff-4` |
-| hand-off views read back by their tools, manifest | `make handoff` | pass on the final databases of `make-signoff-4` (66 files) |
+| MBIST on the cluster netlist, clean and with a fault (R3, R4) | `make check-bist` | pass on the cluster's final netlist of `make-signoff-5` |
+| flat timing over both netlists and every tile SPEF, chain hops (R8) | `make check-flat-timing` | pass in `make-signoff-5` in every mode: setup +81.6 ps at SS, hold +0.7 ps at FF; chain hops met in shift |
+| SLVT share at each level | `scripts/check_slvt.tcl` | pass at both levels (`make-signoff-5`) |
+| clock insertion and skew at the port registers | `check-clocks` of each level's flow | tile pass at every corner and mode; cluster pass at every corner and mode on `make-signoff-5`'s final database (32.9, 24.8 and 22.0 ps at SS, TT and FF against 62.5 ps) |
+| static drop at 1.25 times the sweep power (R7) | `scripts/check_ir_margin.py` | 1.25 x (0.172% + 0.791%) = 1.204%, pass (`make-signoff-5`) |
+| cells added after synthesis, by class | `make report-cells-tile`, `report-cells-cluster` (`scripts/cell_classes.tcl`) | tile 26,146 synthesized to 28,093; cluster 25,088 to 31,756 (clock tree 1,516, repair 5,334 with 36 ECO macro input buffers, hold 2,351), pass after the ECO buffers got their class (`make-signoff-5`) |
+| tile flop-to-flop setup beside the latches' borrowing | `make report-reg2reg-tile` | +87.7 ps at SS in func (`tile-signoff-7`); pass in `make-signoff-5` |
+| hand-off views read back by their tools, manifest | `make handoff` | pass on the final databases of `make-signoff-5` |
 
-The results are from the final databases of `make-signoff-4`, where
+The results are from the final databases of `make-signoff-5`, where
 `make test-own-checks` ran every bad input (see that record).
 The records list the commands and their last lines, and the bad inputs run
 on each.

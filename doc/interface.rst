@@ -98,9 +98,10 @@ bits     field
 =======  ============================================================
 3:0      answer: 1 ACK, 2 DONE, 3 BUSY, 4 ERROR, 5 DATA, 6 STATUS
 7:4      opcode of the packet answered
-31:16    DATA: payload beats; DONE and STATUS: steps completed by the
-         run in progress, or by the last run when none is active (0
-         after reset; a RUN with ``count`` 0 leaves it unchanged)
+31:16    DATA: payload beats; DONE: steps of the run answered;
+         STATUS: steps completed by the run in progress, or by the
+         last run when none is active (0 after reset; a RUN with
+         ``count`` 0 leaves it unchanged)
 32       STATUS: run active
 33       STATUS: BIST active
 34       STATUS: waiting for south rows (a word with ``wait_south``

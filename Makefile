@@ -19,15 +19,23 @@ include mk/handoff.mk
 include mk/cells.mk
 
 .PHONY: test ci-tile ci-cluster model-test vectors bench bench-tile bench-cluster mutants \
-        flow-ci early early-tile early-cluster check-floorplan clean
+        bench-depths test-bench-depths flow-ci early early-tile early-cluster check-floorplan clean
 
-# continuous integration: model, benches, coverage and mutants at both levels, the tile
-# through global placement with its floorplan check, early sign-off of both. The three
-# branches run side by side on pinned threads (3 for the tile's bench, 6 for the cluster's, whose
-# mutants run the MBIST reset sweeps, 4 for the tile flow, 1 for the cluster's synthesis), each
-# sign-off run in a folder of its own.
+# continuous integration: model, benches, coverage and mutants at both levels, the tile bench at
+# the other window depths, the tile through global placement with its floorplan check, early
+# sign-off of both. The branches run side by side on pinned threads (1 for the model's tests and
+# the depth benches, 3 for the tile's bench, 6 for the cluster's, whose mutants run the MBIST reset
+# sweeps, 4 for the tile flow, 1 for the cluster's synthesis), each sign-off run in a folder of
+# its own.
 test:
 	$(MAKE) --no-print-directory -j 4 -O model-test bench-tile bench-cluster ci-tile ci-cluster
+
+# the model's tests, then the tile bench at window depths 12 and 16 and its bad input, one after
+# another on 1 thread
+model-test:
+	$(PYTHON) -m pytest -q model
+	$(SUBMAKE) bench-depths BENCH_DEPTH_THREADS=1
+	$(SUBMAKE) test-bench-depths BENCH_DEPTH_THREADS=1
 
 ci-tile:
 	$(SUBMAKE) flow-ci NUM_CORES=4
@@ -35,9 +43,6 @@ ci-tile:
 
 ci-cluster:
 	$(SUBMAKE) early-cluster
-
-model-test:
-	$(PYTHON) -m pytest -q model
 
 vectors:
 	$(PYTHON) model/gen_vectors.py
@@ -49,6 +54,21 @@ bench-tile:
 
 bench-cluster:
 	signoff run signoff/cluster.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/cluster-bench
+
+# the tile bench at the other window depths that the specification allows; the sign-off bench runs
+# the design's depth of 8
+bench-depths:
+	scripts/bench_depth.sh 12 build/bench-depth/12
+	scripts/bench_depth.sh 16 build/bench-depth/16
+
+# its bad input: the east boundary read of element column 1 one stage early, at depth 16
+test-bench-depths:
+	mkdir -p build/bench-depth
+	! scripts/bench_depth.sh 16 build/bench-depth/bad-16 tests/cases/tile_ctl_boundary_slot1.sed \
+	  > build/bench-depth/bad-16.log
+	cat build/bench-depth/bad-16.log
+	grep -E '^BENCH_DEPTH FAIL depth 16: [0-9]+ of [0-9]+ runs passed$$' build/bench-depth/bad-16.log
+	grep -E '^FAIL  .*result word' build/bench-depth/bad-16.log
 
 # tile through global placement; the flow stops on an unconstrained endpoint,
 # an unmatched constraint, an illegal macro or an unconnected supply

@@ -29,6 +29,11 @@ testbench checks the following:
 
 The largest latency seen is printed as ``FIGURE tile_latency_cycles``.
 
+The interface reads ``ctl_pair`` only with ``ctl_start`` and ``ctl_cfg_sel``
+only with ``ctl_cfg``. The testbench drives both with random values in every
+other cycle, from a generator of their own (``dont_care()``), so a design that
+reads either field outside its strobe takes a wrong value.
+
 ======================  ==========================================================
 run                     stimulus
 ======================  ==========================================================
@@ -59,6 +64,27 @@ run                     stimulus
                         followed by a clean step.
 ``abort seed=2``        The same at other points.
 ======================  ==========================================================
+
+Other window depths
+~~~~~~~~~~~~~~~~~~~
+
+The specification allows a window depth of 8 to 16 in steps of 4, and the
+design is built at 8. The sign-off bench runs the design as built and cannot
+set a parameter, so ``scripts/bench_depth.sh DEPTH WORK`` builds the same
+testbench with Verilator against a copy of the tile's RTL whose
+``katla_tile`` default of ``WINDOW_DEPTH`` is 12 or 16, and runs the twelve
+runs of ``designs/tile.json`` (``make bench-depths``; own model of the kit's
+clock gate in ``tb/icg_cell_model.sv``). Both depths pass 12 of 12 runs.
+
+Its bad input, ``tests/cases/tile_ctl_boundary_slot1.sed``, makes the east
+boundary read of element column 1 take the pair-7 flag one stage early
+(``rtl/katla_tile_ctl.sv`` line 139, ``stage_last[r+5]`` for
+``stage_last[r+6]``), the cycle after ``ctl_start``. At depth 16 it fails 11
+of the 12 runs (``make test-bench-depths``; ``adder`` passes), for example
+``random``: result word 23 (row 2 word 7), expected ``c10f1fa9c05c61e1``,
+got ``c10f9050c05c61e1``. The same change at depth 8 fails the same 11 runs
+(``scripts/bench_depth.sh 8``). The sign-off command's mutant draw did not
+draw it in the tile run below.
 
 Partial-row reads
 ~~~~~~~~~~~~~~~~~
@@ -246,8 +272,8 @@ each of the sixteen receivers gets its own fill and reset.
 Coverage and mutants
 --------------------
 
-Every figure below comes from a ``signoff run`` with ``-j 2`` on the current
-RTL. The testbenches of the tile run and of the last cluster run include the
+Every figure below comes from a ``signoff run`` with the thread count in its
+row, on the current RTL. The testbenches of the last tile run and of the last cluster run include the
 checks described above, and the second cluster run has all of them but the
 fault run over eight macros. The mutant draw is the command's fixed draw, so
 the survivors of the three cluster runs can be compared.
@@ -263,6 +289,13 @@ the survivors of the three cluster runs can be compared.
      - mutants, control
    * - ``signoff run signoff/tile.toml -j 2 --only bench,coverage,mutants
        --out build/verif_mutants/tile``
+     - 100% (208 of 208)
+     - 99.1% (107 of 108)
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+   * - ``signoff run signoff/tile.toml -j 3 --only
+       lock,design,bench,coverage,mutants --out build/signoff/tile-bench31``,
+       with ``ctl_pair`` and ``ctl_cfg_sel`` random outside their strobes
      - 100% (208 of 208)
      - 99.1% (107 of 108)
      - 29 of 30 (96.7%)

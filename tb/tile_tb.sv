@@ -182,6 +182,18 @@ module tile_tb;
     return random_state;
   endfunction
 
+  // fields that the interface reads only with their strobe (ctl_pair with ctl_start, ctl_cfg_sel
+  // with ctl_cfg) carry random values in every other cycle, from a generator of their own so
+  // that the runs' other random choices stay as they were
+  logic [31:0] dont_care_state = 32'h1d87_2b41;
+
+  function automatic logic [31:0] dont_care();
+    dont_care_state ^= dont_care_state << 13;
+    dont_care_state ^= dont_care_state >> 17;
+    dont_care_state ^= dont_care_state << 5;
+    return dont_care_state;
+  endfunction
+
   function automatic logic [63:0] random64();
     logic [63:0] value;
     value[63:32] = random32();
@@ -576,7 +588,7 @@ module tile_tb;
     ctl_release_n = 1'b0;
     ctl_abort = 1'b0;
     ctl_cfg = 1'b0;
-    ctl_cfg_sel = 4'd0;
+    {ctl_cfg_sel, ctl_pair} = 7'(dont_care());
   endtask
 
   task automatic idle(input int cycles);
@@ -649,10 +661,10 @@ module tile_tb;
         return;
       end
       idle_word();
-      ctl_pair = 3'(pair);
       case (slot)
         0: begin
           ctl_start = 1'b1;
+          ctl_pair = 3'(pair);
           sample_flags();
           if (strip == 0) begin
             ctl_halo_s = 1'b1;
@@ -1160,10 +1172,10 @@ module tile_tb;
   task automatic halo_pair(input int pair);
     for (int slot = 0; slot < 5; slot++) begin
       idle_word();
-      ctl_pair = 3'(pair);
       case (slot)
         0: begin
           ctl_start = 1'b1;
+          ctl_pair = 3'(pair);
           ctl_halo_s = 1'b1;
         end
         1: begin

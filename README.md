@@ -152,6 +152,7 @@ seen to fail on (`make test-own-checks`):
 | cells added after synthesis, by class | `make report-cells-tile`, `report-cells-cluster` (`scripts/cell_classes.tcl`) | tile 26,146 synthesized to 28,093; cluster 25,088 to 31,756 (clock tree 1,516, repair 5,334 with 36 ECO macro input buffers, hold 2,351), pass after the ECO buffers got their class (`make-signoff-5`) |
 | tile flop-to-flop setup beside the latches' borrowing | `make report-reg2reg-tile` | +87.7 ps at SS in func (`tile-signoff-7`); pass in `make-signoff-5` |
 | hand-off views read back by their tools, manifest | `make handoff` | pass on the final databases of `make-signoff-5` |
+| the tile bench at window depths 12 and 16, which the sign-off bench cannot set | `make bench-depths` (`scripts/bench_depth.sh`) | 12 of 12 runs pass at each depth; its bad input (the east boundary read one stage early) fails 11 of 12 at depth 16 (`make test-bench-depths`, also in `make test`) |
 
 The results are from the final databases of `make-signoff-5`, where
 `make test-own-checks` ran every bad input (see that record).
@@ -165,7 +166,7 @@ clock-pin slew against its own bar.
 ## Use
 
 ```
-make test            # what CI runs: model tests, benches, coverage and mutants, tile to global placement, checks
+make test            # what CI runs: model tests, benches, coverage and mutants, the tile bench at depths 12 and 16, tile to global placement, checks
 make tile-views      # the tile to GDS, its ECO stage and its views under build/tile
 make cluster-views   # the cluster to GDS with the tile's views, its ECO stage and its views
 make signoff         # both levels from a clean checkout, the signoff command at each, every own check, hand-off

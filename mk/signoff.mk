@@ -80,6 +80,9 @@ signoff-checks:
 	$(call step,cluster-reset-4state,scripts/sim_reset_4state.sh cluster netlist \
 	  $(CLUSTER_FINAL)/6_final.v $(TILE_FINAL)/6_final.v)
 	$(call step,bist-netlist,$(SUBMAKE) check-bist)
+	$(call step,tile-metal-gaps,$(SUBMAKE) check-metal-gaps-tile)
+	$(call step,cluster-metal-gaps,$(SUBMAKE) check-metal-gaps-cluster)
+	$(call step,tile-bench-depths,$(SUBMAKE) bench-depths)
 	$(call step,tile-cells,$(SUBMAKE) report-cells-tile)
 	$(call step,cluster-cells,$(SUBMAKE) report-cells-cluster)
 
@@ -124,3 +127,5 @@ test-own-checks:
 	$(MAKE) --no-print-directory test-cell-classes
 	$(MAKE) --no-print-directory test-reg2reg
 	$(MAKE) --no-print-directory test-handoff
+	$(MAKE) --no-print-directory test-metal-gaps
+	$(MAKE) --no-print-directory test-bench-depths

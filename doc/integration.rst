@@ -24,6 +24,14 @@ built from the current commit are therefore not signed off; the figures of
 this document stay those of ``make-signoff-3`` until a run signs the cluster
 off again.
 
+The cluster layout of the current commit (``make-signoff-5`` and its clean
+rebuild ``make-signoff-6``) is not fit to deliver: besides the router's 122
+markers at bank 1's second macro, its GDS breaks the kit's metal and via
+spacing there in 18 places (the project's metal gap check over the whole die;
+the sign-off ``drc`` check samples windows and passes on its default draw).
+The metal gap check did not exist when ``make-signoff-3`` ran, and its GDS
+was not measured by it.
+
 Figures that involve the macros rest on the platform's ``fakeram_256x64``
 views, which have a typical corner only and no power model, and are marked
 *(estimate)*. Every timing figure of the cluster level is such a figure,

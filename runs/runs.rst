@@ -486,3 +486,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - tile 0; cluster 141 after 8 rounds, 122 after the ECO stage
      - tile 4,078.3; cluster 4,553.0
+   * - ``make-signoff-6``
+     - tile and cluster, clean rebuild of ``860ea0e``
+     - the same layout and figures as ``make-signoff-5`` (tile SIGNOFF PASS, cluster OPEN on routing and lvs); the metal gap check over the whole die finds 18 spacing faults at bank 1's second macro (M5 1, M6 4, V5 12, V6 1) that sign-off's drc shows only with ``--seed 28`` (22 markers)
+     - cluster +81.6 (sign-off)
+     - 0
+     - cluster +4.8 (sign-off)
+     - 0
+     - tile 0; cluster 122 after the ECO stage, 18 spacing gaps in the GDS
+     - tile 4,078.3; cluster 4,553.0

@@ -37,7 +37,13 @@ limit (the ECO stage now buffers tile inputs whose routed slew is over 114
 ps), clocks, IR 0.791%, bench, coverage, mutants and gate-level simulation.
 Every own check passes on the final databases, three of them after their
 inputs were brought to the new design (the floorplan check's list of repeaters,
-the scan chain definition, the cell classes). So neither the cluster at the
+the scan chain definition, the cell classes). A clean rebuild of commit `860ea0e`
+(`make-signoff-6`) gave the same layout and figures (122 router markers in the
+ECO stage's report). Its cluster GDS breaks the kit's spacing at the same
+macro, which the sign-off `drc` check's default draw of windows does not
+reach: 18 gaps over the whole die in the project's metal gap check, and 22
+markers of four rules when `--seed 28` draws windows there (pending, `tool:`
+row; see Tools). So neither the cluster at the
 current commit nor `make-signoff-4` is signed off; the last signed-off
 cluster is `make-signoff-3`'s (commit `0c4820a`, RTL before the mend).
 Release 1.0 is not made.
@@ -90,7 +96,8 @@ commit `2a27d04` (their targets are in that commit's
 | cluster sign-off slack, four modes | 0 | setup +81.6 ps at SS in func, capture and bist, +845.6 ps in shift; hold +4.8 ps at FF in every mode (aim +5 ps) | `make-signoff-5` |
 | cluster clocks | sign-off's bars | clocks 32 of 32 pass; clock-pin slew 21.9 ps | `make-signoff-5` |
 | routing | no overflow, clean | tile 0 markers; cluster 0 overflow, **122 markers** after the ECO stage (sign-off routing 4 of 17, pending) | `make-signoff-5` |
-| DRC and LVS | clean | tile pass; cluster DRC pass, **LVS 6 of 7** (18 shorts from the router's markers, pending) | `make-signoff-5` |
+| DRC and LVS | clean | tile pass; cluster DRC pass on the default draw of windows, **fail with `--seed 28`** (22 markers: M5.S.2 2, M6.S.2 8, V5 11, V6 1; pending, `tool:` row), **LVS 6 of 7** (18 shorts from the router's markers, pending) | `make-signoff-6`, `drc-seed28-6` |
+| metal and via spacing over the whole die (own check) | the kit's spacing | tile pass; cluster **fail: 18 gaps** at bank 1's second macro (M5 wire ends 10 nm apart once, M6 wire ends 2 nm apart four times, V5 cuts 24 to 32 nm apart 12 times, V6 cuts 32 nm apart once) | `make-signoff-6` |
 | tile clock | slew within sign-off's bar | skew 38.9 ps, port skew 22.8 ps, clock-pin slew 18.9 ps | `tile-signoff-7` |
 | tile port registers (own check) | spread at most 62.5 ps | pass at every corner and mode (21.0 ps at the slow corner) | `own-checks-7` |
 | SLVT share | at most 35% of cells | pass at both levels (final databases) | own checks (`make-signoff-5`) |
@@ -131,6 +138,23 @@ platform (`$FLOW_HOME`), Verilator 5, Icarus Verilog, KLayout, Python 3 with
 pytest, and the machine's `signoff` command, which is the project's sign-off.
 Only SIGNOFF PASS counts as signed off.
 
+Two limits of the sign-off command's `drc` check on ASAP7 are open in
+`signoff/pending` as a `tool:` row, with the project's metal gap check
+(`scripts/check_metal_gaps.py`) standing in. The check runs the flow's deck on
+a drawn fifth of a large die's 10 um windows (the cluster: 225 of 1125), so a
+fault outside them does not show: on `make-signoff-6`'s cluster the default
+draw passes and `--seed 28` fails with 22 markers. And the deck's M2 and M3
+spacing rules only judge shapes with no edge under 36 nm (or none over
+24 nm), so no routed M2 or M3 wire, whose ends are 18 nm edges, is measured at
+all; the flow deck passes a 25 nm M2 wire-end gap and a 15 nm M3 side gap of
+the metal gap check's bad case. The metal gap check measures every gap of
+M2 to M7 and every cut pair of V1 to V7 over the whole die against the rule
+text's spacings, on edges of any length; it does not measure the corner,
+tip-to-tip on adjacent tracks or parallel run length rules, nor any other
+layer, so the deck's other rules are judged on the sampled windows only. CI
+builds no routed layout (the tile to global placement only), so no CI output
+can show a GDS fault; `make signoff` runs the check on both final GDS files.
+
 ## Own checks
 
 The sign-off command judges the design. The project's own scripts cover what
@@ -152,6 +176,7 @@ seen to fail on (`make test-own-checks`):
 | cells added after synthesis, by class | `make report-cells-tile`, `report-cells-cluster` (`scripts/cell_classes.tcl`) | tile 26,146 synthesized to 28,093; cluster 25,088 to 31,756 (clock tree 1,516, repair 5,334 with 36 ECO macro input buffers, hold 2,351), pass after the ECO buffers got their class (`make-signoff-5`) |
 | tile flop-to-flop setup beside the latches' borrowing | `make report-reg2reg-tile` | +87.7 ps at SS in func (`tile-signoff-7`); pass in `make-signoff-5` |
 | hand-off views read back by their tools, manifest | `make handoff` | pass on the final databases of `make-signoff-5` |
+| metal and via spacing on M2 to M7 and V1 to V7 over the whole die, short edges included | `make check-metal-gaps-tile`, `check-metal-gaps-cluster` (`scripts/check_metal_gaps.py`; bad input `make test-metal-gaps`, also in `make test`) | tile pass; **cluster FAIL, 18 gaps**, all at x 203 to 218 um, y 20 to 35 um (bank 1's second macro), on `make-signoff-6`'s final GDS |
 | the tile bench at window depths 12 and 16, which the sign-off bench cannot set | `make bench-depths` (`scripts/bench_depth.sh`) | 12 of 12 runs pass at each depth; its bad input (the east boundary read one stage early) fails 11 of 12 at depth 16 (`make test-bench-depths`, also in `make test`) |
 
 The results are from the final databases of `make-signoff-5`, where

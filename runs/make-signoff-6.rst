@@ -113,10 +113,10 @@ the case has a 25 nm M2 wire-end gap (limit 31 nm) and a 15 nm M3 side gap
 under 36 nm or over 24 nm.
 
 The flow's deck over the whole die was started on both final GDS files
-(``klayout -b -r`` with the deck's own 8 threads). After more than an hour
-the cluster's run and the tile's were both still in the deck's front-end
-rules (``not_interacting`` at the deck's line 186) and were stopped; they
-give no figure.
+(``klayout -b -r`` with the deck's own 8 threads). Both stayed in the deck's
+front-end rules (``not_interacting`` at the deck's line 186) on about one
+thread, the cluster's for 61 min with its memory at 18.7 GB and growing, the
+tile's for 19 min at 8.4 GB, and both were stopped; they give no figure.
 
 Bench runs on the same checkout
 -------------------------------

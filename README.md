@@ -89,7 +89,7 @@ commit `2a27d04` (their targets are in that commit's
 | cluster port registers on the new clock tree (own check, routed) | spread at most 62.5 ps | pass: 28.7 ps at SS, 23.2 ps at TT, 20.5 ps at FF, every mode | `make-signoff-5` (final database) |
 | cluster hold cells | - | 2,351 in the final database, 4 of them added by the ECO stage | `make-signoff-5` |
 | detailed route time | - | tile 41.0 min on 14 threads (`make-signoff-4`; the same database in `make-signoff-5`); cluster 46.9 min for 8 rounds, stopped there since `make-signoff-5` because the router stalled at bank 1's second macro (141 markers), and 37.7 min for the ECO stage's route | `make-signoff-5` |
-| CI (`make test`) | 20 min aim | 15.1 min in a fresh clone with an empty HOME at commit `f5d36d6` (run at low priority beside the cluster's detailed route; the cluster's mutants take 14.9 min of it, since they run the MBIST reset sweeps) | dry run of `.ci/run` |
+| CI (`make test`) | 20 min aim | 13.7 min in a fresh clone with an empty HOME at commit `aec84a7`, with the depth benches and the metal gap check's test (the cluster's mutants take most of it, since they run the MBIST reset sweeps) | dry run of `.ci/run` |
 | tile outline | 1.4 wide for 1 tall | core 94.88 by 67.77 um (1.400), held since `tile-route-2` | own floorplan check |
 | cluster outline | two rows of four, channels at most 12 um | 448.0 by 243.6 um, widest channel 12.000 um | own cluster floorplan check |
 | tile sign-off slack, func, shift, capture at SS, TT and FF | 0 | setup met in every mode (0.0 ps is a lockup latch borrowing; flop to flop +87.7 ps at SS in func), hold +8.8 ps at FF | `tile-signoff-7`, `make-signoff-5` (the same figures) |
